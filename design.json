@@ -30,6 +30,7 @@
     "rtl/mbist_collar.sv",
     "rtl/minke_chip.sv",
     "rtl/minke_core.sv",
+    "rtl/pc_tmcc_turn.sv",
     "rtl/pilot_ctl.sv",
     "rtl/reset_sync.sv",
     "rtl/rs_dec.sv",

@@ -13,6 +13,10 @@ module pilot_ctl
   input  logic [15:0] fft_out_im,
   input  logic        fft_done,
 
+  input  logic        fe_sym_end,
+  input  logic [1:0]  fe_slip,
+  input  logic        timing_lock,
+
   input  logic        cfg_manual,
   input  logic [7:0]  cfg_layer,
 
@@ -56,6 +60,22 @@ module pilot_ctl
 
   localparam run_table_t RUN_START = run_table();
 
+  // Quantize the phase to an octant, with ones' complement magnitudes
+  function automatic logic [2:0] phase_octant(input logic [17:0] re, input logic [17:0] im);
+    logic [17:0] magnitude_re;
+    logic [17:0] magnitude_im;
+    logic        im_larger;
+    magnitude_re = re[17] ? ~re : re;
+    magnitude_im = im[17] ? ~im : im;
+    im_larger    = magnitude_im > magnitude_re;
+    case ({re[17], im[17]})
+      2'b00:   return im_larger ? 3'd1 : 3'd0;
+      2'b10:   return im_larger ? 3'd2 : 3'd3;
+      2'b11:   return im_larger ? 3'd5 : 3'd4;
+      default: return im_larger ? 3'd6 : 3'd7;
+    endcase
+  endfunction
+
   // Datapath clock, open while bins or the end-of-symbol steps run
   logic active;
   logic gclk;
@@ -90,24 +110,14 @@ module pilot_ctl
     s1_im  <= fft_out_im;
   end
 
-  // Quantize the phase to an octant, with ones' complement magnitudes
+  // Quantize the bin's phase
   logic [15:0] abs_re;
   logic [15:0] abs_im;
-  logic        im_larger;
   logic [2:0]  octant;
 
-  assign abs_re    = s1_re[15] ? ~s1_re : s1_re;
-  assign abs_im    = s1_im[15] ? ~s1_im : s1_im;
-  assign im_larger = abs_im > abs_re;
-
-  always_comb begin
-    case ({s1_re[15], s1_im[15]})
-      2'b00:   octant = im_larger ? 3'd1 : 3'd0;
-      2'b10:   octant = im_larger ? 3'd2 : 3'd3;
-      2'b11:   octant = im_larger ? 3'd5 : 3'd4;
-      default: octant = im_larger ? 3'd6 : 3'd7;
-    endcase
-  end
+  assign abs_re = s1_re[15] ? ~s1_re : s1_re;
+  assign abs_im = s1_im[15] ? ~s1_im : s1_im;
+  assign octant = phase_octant({{2{s1_re[15]}}, s1_re}, {{2{s1_im[15]}}, s1_im});
 
   // Find the trial bin. Runs of close carriers overlap, and the lower run
   // takes a shared bin.
@@ -181,12 +191,11 @@ module pilot_ctl
   logic [1:0] previous_phase;
   logic [1:0] delta;
   logic       s2_center;
-  logic [2:0] tmcc_delta;
+  logic [2:0] tmcc_previous;
 
   assign previous_phase = phase_store[s2_run][s2_trial];
   assign delta          = s2_octant[1:0] - previous_phase;
   assign s2_center      = s2_hit && (s2_run < 4'(NUM_TMCC)) && (s2_trial == 5'(CENTER));
-  assign tmcc_delta     = s2_octant - {tmcc_half[s2_run[1:0]], previous_phase};
 
   always_ff @(posedge gclk) begin
     if (s2_hit) begin
@@ -194,8 +203,52 @@ module pilot_ctl
     end
     if (s2_center) begin
       tmcc_half[s2_run[1:0]] <= s2_octant[2];
+      tmcc_previous          <= {tmcc_half[s2_run[1:0]], previous_phase};
     end
   end
+
+  // Take the window move of each symbol after timing lock
+  // The FFT output of a symbol follows its own fe_sym_end, which gives the
+  // move of that window against the one before, as in chan_est.
+  logic [1:0] symbol_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_move <= 2'd0;
+    end else if (fe_sym_end) begin
+      symbol_move <= timing_lock ? fe_slip : 2'd0;
+    end
+  end
+
+  // Turn the TMCC carriers back to the previous symbol's window
+  // The stores keep the carrier as read, which is the window of the next
+  // symbol's differential. The TMCC bins leave the FFT 61 or more outputs
+  // apart, so one turn ends before the next one starts.
+  logic               turn_start;
+  logic               turn_busy;
+  logic               turn_done;
+  logic signed [17:0] turned_re;
+  logic signed [17:0] turned_im;
+  logic [2:0]         tmcc_delta;
+
+  assign turn_start = s1_valid && hit && (hit_run < 4'(NUM_TMCC)) && (hit_trial == 5'(CENTER));
+
+  pc_tmcc_turn u_tmcc_turn (
+    .clk     (clk),
+    .gclk    (gclk),
+    .rst_n   (rst_n),
+    .start   (turn_start),
+    .carrier (hit_run[1:0]),
+    .move    (symbol_move),
+    .in_re   (s1_re),
+    .in_im   (s1_im),
+    .busy    (turn_busy),
+    .done    (turn_done),
+    .out_re  (turned_re),
+    .out_im  (turned_im)
+  );
+
+  assign tmcc_delta = phase_octant(turned_re, turned_im) - tmcc_previous;
 
   // Weigh the TMCC differential, +-2 per carrier
   logic signed [4:0] tmcc_sum;
@@ -231,8 +284,6 @@ module pilot_ctl
   logic              counting;
   logic              s3_done;
   logic              s3_update;
-  logic              s3_center;
-  logic signed [4:0] s3_weight;
   logic [4:0]        s3_trial;
   logic [1:0]        s3_delta;
 
@@ -240,26 +291,23 @@ module pilot_ctl
     if (!rst_n) begin
       s3_done   <= 1'b0;
       s3_update <= 1'b0;
-      s3_center <= 1'b0;
     end else begin
       s3_done   <= s2_done;
       s3_update <= s2_hit && counting;
-      s3_center <= s2_center;
     end
   end
 
   always_ff @(posedge gclk) begin
-    s3_trial  <= s2_trial;
-    s3_delta  <= delta;
-    s3_weight <= tmcc_weight;
+    s3_trial <= s2_trial;
+    s3_delta <= delta;
   end
 
   // Sum the TMCC carriers
   always_ff @(posedge gclk) begin
     if (clear_sums) begin
       tmcc_sum <= 5'sd0;
-    end else if (s3_center) begin
-      tmcc_sum <= tmcc_sum + s3_weight;
+    end else if (turn_done) begin
+      tmcc_sum <= tmcc_sum + tmcc_weight;
     end
   end
 
@@ -300,6 +348,7 @@ module pilot_ctl
   } step_t;
 
   step_t       step;
+  logic        symbol_ended;
   logic        scan_decides;
   logic        scan_decides_done;
   logic [2:0]  window_count;
@@ -325,7 +374,7 @@ module pilot_ctl
   logic [7:0]  scan_metric;
   logic signed [5:0] offset_sum;
 
-  assign active = fft_out_valid || s1_valid || s2_valid || s3_done || s3_update || s3_center
+  assign active = fft_out_valid || s1_valid || s2_valid || s3_done || s3_update || turn_busy || turn_done
                   || (step != IDLE);
   assign counting = (skip_count == 2'd0);
   assign scanning = (step == SCAN);
@@ -350,6 +399,7 @@ module pilot_ctl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step              <= SCAN;
+      symbol_ended      <= 1'b0;
       scan_decides      <= 1'b0;
       scan_clears       <= 1'b1;
       scan_trial        <= 5'd0;
@@ -379,9 +429,13 @@ module pilot_ctl
     end else begin
       sym_tag_valid <= 1'b0;
       case (step)
+        // Wait for the last TMCC turn
         IDLE: begin
-          if (s3_done) begin
-            step <= COMPARE;
+          if (s3_done || symbol_ended) begin
+            symbol_ended <= turn_busy || turn_done;
+            if (!turn_busy && !turn_done) begin
+              step <= COMPARE;
+            end
           end
         end
 
