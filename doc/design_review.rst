@@ -184,17 +184,22 @@ requirements and the specification added the rows C6 and C7.
        parity check, it changes ``tmcc_params`` for a frame. The reference
        model removes the moves before its TMCC decisions.
      - medium
-     - Open. ``pilot_ctl`` must take ``fe_slip`` after timing lock and turn
-       the previous symbol's TMCC phases by the move before the
-       differential, which the octant store cannot hold at these angles.
-       This needs an RTL change.
-     - bench run ``test=window_move`` with ``+case=sfo_plus`` on the RTL of
-       d082730 and of 6b2c70a, each with a display of the TMCC sum added: at
-       every one of the 9 moves after timing lock (one later, eight earlier)
-       the sum has a magnitude of 0 to
-       3 against 6 to 8 before the change, and no bit differs at 30 dB. The
-       11 dB case is not in ``tests/cases`` yet. No bench check sees the
-       fault, because every case ends before the second frame's sync word.
+     - ``pilot_ctl`` takes ``fe_slip`` at every ``fe_sym_end`` while
+       ``timing_lock`` is high, as ``chan_est`` does, and turns the TMCC
+       carriers of a symbol with a move by exp(-j 2 pi k d / 512) before their
+       octant differential. A CORDIC of six steps with fixed directions for
+       each carrier and move comes within 1 degree. The stored octants stay
+       those of the carriers as read. The AC1 carriers of the integer offset
+       search are not turned, since the search decides only before frame
+       sync.
+     - bench run ``test=window_move`` with ``+case=tmcc_move`` (QPSK rate
+       1/2, 11 dB, +120 ppm, a move on B6 of the first frame): on the RTL of
+       59275ba, without the turn, the chip loses frame sync and delivers 0 of
+       2 packets, and on that of 101649f it delivers 2 of 2. With ``+case=sfo_plus`` the TMCC sum at each of the 7 moves
+       after timing lock has a magnitude of 6 to 8 with the turn against 1 to
+       3 without, and every other sum is unchanged (a copy of the bench with
+       a display of the sum). The sign-off bench check passes 17 of 17 runs
+       on 101649f. The turn has not been through the layout flow yet.
    * - C7
      - The specification gives the pilot rotator's error as within 0.12% of
        the exact turn for a pilot of magnitude 1,000 or more. Pilot

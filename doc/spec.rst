@@ -222,6 +222,29 @@ Pilot control
   ``unsupported`` are the levels behind the ``STATUS`` bits of the same names,
   whose rules are in the interface specification.
 
+  Each TMCC bit is a DBPSK decision on the four TMCC carriers (101, 131, 286
+  and 349). The phase of each carrier is quantized to an octant, the octant
+  difference to the previous symbol is weighted 2, 1, 0, -1 or -2 (0 for a
+  difference of 2 or 6 octants), and the bit is 1 when the sum of the four
+  weights is negative. A window move of d samples turns carrier k = c - 216 by
+  2 pi k d / 512 between two symbols, which for the TMCC carriers at d = 1 is
+  -81, -60, 49 and 94 degrees and would leave little of the sum. ``pilot_ctl``
+  therefore takes ``fe_slip`` at every ``fe_sym_end`` while ``timing_lock`` is
+  high, as ``chan_est`` does, and turns the TMCC carriers of a symbol with a
+  move by exp(-j 2 pi k d / 512) before it quantizes them for the
+  differential. The turn (``pc_tmcc_turn``) is a CORDIC of six steps, one a
+  cycle, whose directions are fixed for each carrier and move, and it comes
+  within 1 degree of the exact angle. The stored octants stay those of the
+  carriers as read, since these are in the window of the next symbol. Moves
+  before ``timing_lock`` are not turned. One turn must end before the next
+  TMCC bin arrives, so the TMCC bins must leave the FFT at least 7 outputs
+  apart, and the digit-reversed order puts 61 or more between them.
+
+  The AC1 carriers serve only the integer offset search, which compares each
+  trial bin with the previous symbol modulo 180 degrees. It turns no carrier,
+  so a move after ``timing_lock`` spoils one symbol pair of the search window
+  while ``frame_lock`` is low.
+
 Channel estimator
   ``chan_est`` takes the FFT output stream and stores the segment's 433
   carriers of each symbol in the carrier store, with the tag of that symbol.

@@ -223,7 +223,8 @@ module pilot_ctl
   // Turn the TMCC carriers back to the previous symbol's window
   // The stores keep the carrier as read, which is the window of the next
   // symbol's differential. The TMCC bins leave the FFT 61 or more outputs
-  // apart, so one turn ends before the next one starts.
+  // apart in its digit-reversed order, so one turn ends before the next one
+  // starts.
   logic               turn_start;
   logic               turn_busy;
   logic               turn_done;
