@@ -96,6 +96,7 @@
       "+test=qam16_r78",
       "+test=offset2",
       "+test=window_move",
+      "+test=window_move +case=tmcc_move",
       "+test=qam16_r34,qam16_r34_low_snr",
       "+test=sfo_plus",
       "+test=sfo_minus",

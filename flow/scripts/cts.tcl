@@ -94,6 +94,7 @@ report_clock_latency -include_internal_latency >> $reports/cts_skew.txt
 # registers of each leaf net, so that the tree itself stays short.
 set delay_count 0
 set register_delay_count 0
+set register_delay_loads 4
 set dbu [$block getDefUnits]
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
@@ -139,20 +140,36 @@ for {set round 0} {$round < 12} {incr round} {
       set iterm [[$block findInst $register] findITerm CLK]
       dict lappend by_net [[$iterm getNet] getName] $iterm
     }
+    # The delay cell has the drive of a 1x gate: on route-5 one driving
+    # eight or nine registers gave their clock pins 147 to 170 ps of slew at
+    # the typical corner, over the 150 ps limit. It gets at most
+    # register_delay_loads registers, in groups taken in order across the die.
     dict for {net iterms} $by_net {
-      set x 0
-      set y 0
-      set loads {}
-      foreach iterm $iterms {
-        set box [$iterm getBBox]
-        set x [expr {$x + [$box xCenter]}]
-        set y [expr {$y + [$box yCenter]}]
-        lappend loads [get_pins [[$iterm getInst] getName]/CLK]
+      set groups [list $iterms]
+      if {$cell eq $macro_delay_cell && [llength $iterms] > $register_delay_loads} {
+        set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [[$iterm getBBox] xCenter] $iterm}]]
+        set count [expr {([llength $sorted] + $register_delay_loads - 1) / $register_delay_loads}]
+        set size [expr {([llength $sorted] + $count - 1) / $count}]
+        set groups {}
+        for {set group 0} {$group < $count} {incr group} {
+          lappend groups [lmap entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+        }
       }
-      set location [list [expr {$x / double([llength $iterms]) / $dbu}] [expr {$y / double([llength $iterms]) / $dbu}]]
-      incr register_delay_count
-      insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name register_clock_delay_$register_delay_count -net_name register_clock_net_$register_delay_count
+      foreach group $groups {
+        set x 0
+        set y 0
+        set loads {}
+        foreach iterm $group {
+          set box [$iterm getBBox]
+          set x [expr {$x + [$box xCenter]}]
+          set y [expr {$y + [$box yCenter]}]
+          lappend loads [get_pins [[$iterm getInst] getName]/CLK]
+        }
+        set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+        incr register_delay_count
+        insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+          -buffer_name register_clock_delay_$register_delay_count -net_name register_clock_net_$register_delay_count
+      }
     }
     incr inserted
   }
