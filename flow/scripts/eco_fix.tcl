@@ -1,0 +1,368 @@
+# Electrical, port-skew and hold ECO on the routed chip
+
+source [file join [file dirname [info script]] .. config.tcl]
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
+
+# Part electrical works at the slow and fast corners, part hold at the fast
+# corner alone: with both corners in one session, the fast corner took the
+# slow latency up to the test clock muxes, and a shift hold path read 0.057 ns
+# better than with the fast corner alone.
+set eco_part $::env(ECO_PART)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $build/$eco_in.odb
+if {$eco_part eq "electrical"} {
+  read_corners
+} elseif {$eco_part eq "hold"} {
+  define_corners fast
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach macro $macros {
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  }
+} else {
+  error "eco_fix: unknown part $eco_part"
+}
+set_flow_rc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_dont_use $dont_use
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${clock_min_layer}-${clock_max_layer}
+
+# Read a mode with the routed parasitics
+# The SPEF is read after the constraints, since a load set later is timed
+# wrongly until the parasitics are read again.
+proc read_mode {mode {spef ""}} {
+  if {$spef eq ""} {
+    set spef $::build/$::eco_in.spef
+  }
+  read_mode_sdc $mode
+  set_propagated_clock [all_clocks]
+  if {$::eco_part eq "hold"} {
+    set scaled [file rootname $spef]_fast.spef
+    scale_spef $spef $scaled fast
+    read_spef $scaled
+  } else {
+    read_corner_spefs $spef
+  }
+}
+
+# Total capacitance of a net at the slow corner, in pF
+proc net_capacitance {net} {
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+(?:[eE][+-]?[0-9]+)?)(?:-([0-9.]+(?:[eE][+-]?[0-9]+)?))?} $text -> low high]} {
+    error "eco_fix: no total capacitance for [get_full_name $net]"
+  }
+  if {$high eq ""} {
+    return $low
+  }
+  return [expr {max($low, $high)}]
+}
+
+# Place a cell on a pin's net beside the pin
+proc insert_at_pin {cell pins where name} {
+  set box [[sta::sta_to_db_pin $where] getBBox]
+  set location [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+  incr ::count
+  insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+    -buffer_name eco_${::eco_part}_${name}_$::count -net_name eco_${::eco_part}_net_$::count
+  lappend ::touched eco_${::eco_part}_net_$::count
+}
+
+read_mode func
+puts [format "eco_fix: %s, before, func setup WNS %.3f ns, hold WNS %.3f ns" $eco_part \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# Record where every cell stands
+foreach inst [$block getInsts] {
+  set location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+set count 0
+set touched {}
+
+if {$eco_part eq "electrical"} {
+  # Buffer macro outputs at the pin
+  # An SRAM output allows 64 fF. A pin-edge register that the placer pulled
+  # away leaves the pin a long wire, so every output over 50 fF gets a buffer
+  # beside the pin that drives the old wire.
+  set macro_output_limit 0.050
+  set macro_output_cell sg13g2_buf_4
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [get_nets -of_objects $pin]
+      set capacitance [net_capacitance $net]
+      if {$capacitance <= $macro_output_limit} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lappend touched [[$iterm getNet] getName]
+      insert_at_pin $macro_output_cell $loads $pin macro_output
+      incr buffered
+      puts [format "eco_fix: %s drove %.1f fF, now a buffer" [get_full_name $pin] [expr {$capacitance * 1000}]]
+    }
+  }
+  puts "eco_fix: $buffered macro outputs buffered"
+
+  # Repair slew, capacitance and fanout with the routed parasitics
+  # The test mode, scan enable and BIST select are freed, since the resizer
+  # leaves a constant net alone. Nets that this changes are timed by wire load
+  # until the end of the stage, so the 1x and 2x buffers are kept out: on
+  # route-5 a 1x wire buffer ahead of an SRAM address pin gave it 1.14 ns of
+  # slew once extracted.
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins $bist_sel_pin]
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_use $dont_use
+
+  # Bring early port registers of mode capture towards the mean
+  # Sign-off holds each register on a port path within 0.5 ns of the mean
+  # clock arrival of all the clock's registers. The early ones, SPI registers
+  # behind the test clock mux, get a delay cell for every four registers of a
+  # leaf net. Registers on the inverted clock are left out, since their
+  # arrival counts from the falling edge.
+  read_mode capture
+  set port_limit 0.5
+  set port_aim 0.42
+  set port_cell sg13g2_dlygate4sd1_1
+  set port_loads 4
+  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set sum 0.0
+  set total 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < $half_period} {
+      set sum [expr {$sum + $arrival}]
+      incr total
+    }
+  }
+  set mean [expr {$sum / $total}]
+  set registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![regexp {/(RESET_B|SET_B)$} [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin direction] eq "input"} {
+      lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set by_net [dict create]
+  set port_registers 0
+  foreach register [lsort -unique $registers] {
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {![llength $clock_pin]} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival >= $half_period} {
+      continue
+    }
+    incr port_registers
+    if {$arrival > $mean + $port_limit - 0.05} {
+      puts [format "eco_fix: port register %s late, %.3f ns against a mean of %.3f" $register $arrival $mean]
+    }
+    if {$arrival >= $mean - $port_aim} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+    puts [format "eco_fix: port register %s early, %.3f ns against a mean of %.3f" $register $arrival $mean]
+  }
+  dict for {net iterms} $by_net {
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [[$iterm getBBox] xCenter] $iterm}]]
+    for {set first 0} {$first < [llength $sorted]} {incr first $port_loads} {
+      set group [lmap entry [lrange $sorted $first [expr {$first + $port_loads - 1}]] {lindex $entry 1}]
+      set loads [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+      insert_at_pin $port_cell $loads [lindex $loads 0] port_clock
+    }
+    lappend touched $net
+  }
+  puts [format "eco_fix: %d port registers of mode capture against a mean clock arrival of %.3f ns, %d leaf nets delayed" \
+    $port_registers $mean [dict size $by_net]]
+
+  # Buffer the clock pins of slow leaves
+  # Sign-off allows 150 ps of clock-pin slew at the typical corner. A leaf
+  # that a 1x delay cell drives, or a register hung on a long upper-level
+  # net, is over it, so the registers of each such net over 180 ps at the
+  # slow corner get a buffer at their centre.
+  read_mode func
+  set clock_slew_limit 0.18
+  set clock_cell sg13g2_buf_8
+  set by_net [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $clock_slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend by_net [[$iterm getNet] getName] $pin
+    }
+  }
+  dict for {net pins} $by_net {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+    incr count
+    insert_buffer -buffer_cell $clock_cell -load_pins $pins -location $location \
+      -buffer_name eco_electrical_clock_$count -net_name eco_electrical_net_$count
+    lappend touched eco_electrical_net_$count $net
+    puts "eco_fix: [llength $pins] clock pins of $net over [expr {$clock_slew_limit * 1000}] ps, now a buffer"
+  }
+  puts "eco_fix: [dict size $by_net] clock leaves buffered"
+}
+
+if {$eco_part eq "hold"} {
+  # Put delay cells in front of hold endpoints in every mode
+  # A round times the new cells with no wire, so each cell is chosen for the
+  # slack left and the next round looks again. The test modes keep a wider
+  # margin for their port paths, which sign-off read up to 0.044 ns worse
+  # than the flow on route-5. An endpoint with less than 2 ns of setup slack
+  # at this corner is left and reported.
+  set hold_margins {shift 0.08 capture 0.08 func 0.05}
+  set hold_cells {-0.2 sg13g2_dlygate4sd3_1 -0.05 sg13g2_dlygate4sd1_1 1 sg13g2_buf_1}
+  foreach mode {shift capture func} {
+    read_mode $mode
+    set hold_margin_fix [dict get $hold_margins $mode]
+    for {set round 0} {$round < 10} {incr round} {
+      set endpoints {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+          -slack_max $hold_margin_fix] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input"} {
+          lappend endpoints [list $pin [get_property $path slack]]
+        }
+      }
+      puts "eco_fix: mode $mode, round $round, [llength $endpoints] hold endpoints below $hold_margin_fix ns"
+      if {![llength $endpoints]} {
+        break
+      }
+      foreach entry $endpoints {
+        lassign $entry pin slack
+        foreach {bound cell} $hold_cells {
+          if {$slack < $bound} {
+            break
+          }
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < 2.0} {
+          puts [format "eco_fix: %s left, hold %.3f ns, setup %.3f ns" [get_full_name $pin] $slack $setup]
+          continue
+        }
+        lappend touched [[[sta::sta_to_db_pin $pin] getNet] getName]
+        insert_at_pin $cell $pin $pin hold
+        puts [format "eco_fix: %s before %s, hold %.3f ns" $cell [get_full_name $pin] $slack]
+      }
+    }
+  }
+}
+puts "eco_fix: $count cells added"
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists location($name)] && $location($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_fix: [llength $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $reports/eco_${eco_part}_congestion.rpt
+detailed_route -output_drc $reports/eco_${eco_part}_drc.rpt -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/eco_${eco_part}_drc.rpt -verbose 1
+  incr round
+}
+check_antennas -report_file $reports/eco_${eco_part}_antennas.txt
+
+# Stop on a core net that is left without wires
+# Nets on pads join their bond pads by abutment and are left out.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set core 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isCore] && ![$master isBlock]} {
+      set core 0
+    }
+  }
+  if {$core} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_fix: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Save the chip ahead of extraction, which drops the router's patches
+write_db $build/$eco_out.odb
+write_def $build/$eco_out.def
+write_verilog $build/$eco_out.v
+
+# Time the result in every mode
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$eco_out.spef
+set report $reports/eco_${eco_part}_timing.txt
+file delete $report
+foreach mode {func bist shift capture} {
+  read_mode $mode $build/$eco_out.spef
+  sta::redirect_file_append_begin $report
+  puts "mode $mode"
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+  sta::redirect_file_end
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violators [sta::redirect_string_end]
+  set core_violators [llength [lsearch -all -regexp [split $violators \n] {^(?!u_pad_).*VIOLATED}]]
+  set fp [open $report a]
+  puts $fp $violators
+  close $fp
+  puts [format "eco_fix: %s, mode %s, after setup WNS %.3f ns, hold WNS %.3f ns, %d electrical violations off the pads" \
+    $eco_part $mode [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $core_violators]
+}

@@ -59,7 +59,13 @@ copy in `tests/cases/flow/`, and `make check-gds-cases` shows the stream-out's
 keep-out check failing on a strap drawn into the fuse keep-out.
 
 The back end runs by `make cts`, `make grt` and `make route`, which ends with
-two timing ECO stages on the routed chip (modes `func` and `capture`). `make gds`
+three ECO stages on the routed chip. The first splits clock buffers over the
+kit's fanout limit and mends hold in mode `func`. The other two time the chip
+with its extracted parasitics. One buffers SRAM outputs that drive more than
+50 fF, repairs slew and capacitance, and brings early port registers of mode
+`capture` towards the mean clock arrival. The last mends hold in modes
+`shift`, `capture` and `func` with the fast corner alone loaded, as sign-off
+times it. `make gds`
 streams the chip with the kit's seal ring and density fill, and `make views`
 writes the hand-off views into `build/minke/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners (each from an
