@@ -65,19 +65,19 @@ unit            function                                                cells   
 ==============  ======================================================  ======  ===========================
 ``sample_if``   capture in ``adc_clk``, crossing, DC offset, power      1,313   none
 ``agc``         power loop, pulse-density output ``agc_pwm``            452     none
-``front_end``   NCO and rotator, guard correlation, timing loop,        8,788   none (writes ``fft_ram0``)
+``front_end``   NCO and rotator, guard correlation, timing loop,        8,923   none (writes ``fft_ram0``)
                 framing
-``fft``         512-point radix-4 FFT, one complex multiplier,          9,291   ``fft_ram0``, ``fft_ram1``
+``fft``         512-point radix-4 FFT, one complex multiplier,          9,296   ``fft_ram0``, ``fft_ram1``
                 twiddle ROM
-``pilot_ctl``   integer offset search, SP phase, TMCC and AC, frame     5,757   none
+``pilot_ctl``   integer offset search, SP phase, TMCC and AC, frame     6,820   none
                 sync
-``chan_est``    time and frequency interpolation, equalizer, slicer     37,648  ``cs_ram0/1``, ``ce_ram0/1``
-``fdi``         frequency deinterleaving as the ``tdi`` write address   876     none (ROM)
-``tdi``         time deinterleaver for I = 0, 1, 2, 4                   4,968   ``tdi_ram0`` to ``tdi_ram4``
-``demap``       bit deinterleaver delays, depuncturing                  895     none
+``chan_est``    time and frequency interpolation, equalizer, slicer     37,649  ``cs_ram0/1``, ``ce_ram0/1``
+``fdi``         frequency deinterleaving as the ``tdi`` write address   911     none (ROM)
+``tdi``         time deinterleaver for I = 0, 1, 2, 4                   4,967   ``tdi_ram0`` to ``tdi_ram4``
+``demap``       bit deinterleaver delays, depuncturing                  896     none
 ``viterbi``     K = 7, rate 1/2, 8 ACS units, block traceback           4,594   ``vit_ram``
 ``bdi``         byte deinterleaver (I = 12, M = 17), energy dispersal   1,210   ``bdi_ram``
-``rs_dec``      RS(204,188), t = 8                                      5,075   ``rsp_ram``
+``rs_dec``      RS(204,188), t = 8                                      5,090   ``rsp_ram``
 ``ts_out``      packets on ``ts_data``, ``ts_valid``, ``ts_sync``,      153     none
                 ``ts_err``, the divider of the forwarded ``ts_clk``
 ``spi_regs``    SPI slave (mode 0), core registers and counters         1,320   none
@@ -85,14 +85,14 @@ unit            function                                                cells   
 ``sys_ctl``     reset bits, system registers, BIST select, SPI          307     none
                 crossings on ``clk``, test clock muxes, reset
                 synchronizers
-total           including one tie cell in ``minke_core``                82,855
+total           including one tie cell in ``minke_core``                84,109
 ==============  ======================================================  ======  ===========================
 
 The cell counts are those of the synthesis of the frozen RTL (Yosys,
 slow-corner library, ``make synth`` after the last batch of changes under RTL
 freeze). Each unit is counted with its BIST collars and wrappers and without
 its macros, and the counts include the buffers that synthesis inserts.
-Without those buffers the design has 71,569 cells, about 2.2 times the
+Without those buffers the design has 72,695 cells, about 2.2 times the
 planned 33,000 (2.5 times with them). Most of the excess is in the
 multipliers of ``chan_est`` and, since the window-move change, in its pilot
 rotator. ``CMAC_COUNT`` therefore stays at 2, and the planned size is
@@ -882,10 +882,13 @@ Packed register arrays and a bounded      the ``rtl`` check paired merged memory
 window tap (``rs_dec``)                   90 registers, and the tap read outside its window
 INTERLEAVE codes 4 to 7 unsupported       the codes were undefined (see the interface)
 (``pilot_ctl``)
+TMCC carriers turned by the window move   review finding C6: a move turned the TMCC carriers by 49 to
+(``pilot_ctl``, ``pc_tmcc_turn``)         94 degrees between the two symbols of a DBPSK decision
 ========================================  ==========================================================
 
 The RTL is frozen again after this batch. In synthesis (``make synth``) the
-design has 82,855 cells, 71,569 without synthesis buffers, and 1,190,790 um²
-of cell area. ``chan_est`` grows from 29,557 to 37,648 cells. The floorplan
-holds the outline above, so the cells and macros fill 53.0% of the core
-(2977.92 x 2974.86 um) less the keep-out instead of 52%.
+design has 84,109 cells, 72,695 without synthesis buffers, and 1,205,475 um²
+of cell area. ``chan_est`` grows from 29,557 to 37,649 cells, and the TMCC
+turn adds 1,063 cells to ``pilot_ctl``. The floorplan holds the outline
+above, so the cells and macros fill 53.2% of the core (2977.92 x 2974.86 um)
+less the keep-out instead of 52%.
