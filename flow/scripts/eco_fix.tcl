@@ -223,9 +223,9 @@ if {$eco_part eq "electrical"} {
       set x [expr {$x + [$box xCenter]}]
       set y [expr {$y + [$box yCenter]}]
     }
-    set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+    set spot [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
     incr count
-    insert_buffer -buffer_cell $clock_cell -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $clock_cell -load_pins $pins -location $spot \
       -buffer_name eco_electrical_clock_$count -net_name eco_electrical_net_$count
     lappend touched eco_electrical_net_$count $net
     puts "eco_fix: [llength $pins] clock pins of $net over [expr {$clock_slew_limit * 1000}] ps, now a buffer"
