@@ -890,5 +890,5 @@ The RTL is frozen again after this batch. In synthesis (``make synth``) the
 design has 84,109 cells, 72,695 without synthesis buffers, and 1,205,475 um²
 of cell area. ``chan_est`` grows from 29,557 to 37,649 cells, and the TMCC
 turn adds 1,063 cells to ``pilot_ctl``. The floorplan holds the outline
-above, so the cells and macros fill 53.2% of the core (2977.92 x 2974.86 um)
+above, so the cells and macros fill 53.1% of the core (2977.92 x 2974.86 um)
 less the keep-out instead of 52%.
