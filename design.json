@@ -92,15 +92,14 @@
     "seconds": 120,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk_r23",
+      "+test=offset2,qpsk_r23",
       "+test=qam16_r78",
-      "+test=offset2",
       "+test=window_move",
       "+test=window_move +case=tmcc_move",
       "+test=qam16_r34,qam16_r34_low_snr",
-      "+test=sfo_plus",
-      "+test=sfo_minus",
+      "+test=sfo_plus,sfo_minus",
       "+test=echo_strong",
+      "+test=frame_two",
       "+test=reset_pin,unsupported",
       "+test=reset_core,reset_sample",
       "+test=meet,bist"

@@ -68,6 +68,11 @@ CASES = {
     "sfo_minus": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
                       taps=[(0, 1.0), (3, 0.45 * np.exp(0.7j))], offset=0.0, sfo_ppm=-120.0,
                       symbols=128, min_packets=8, seed=24),
+    # Long enough that the second frame start reaches the byte deinterleaver
+    # and the packets after it leave the chip.
+    "frame_two": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
+                      taps=[(0, 1.0), (3, 0.45 * np.exp(0.7j))], offset=0.0, sfo_ppm=0.0,
+                      symbols=248, min_packets=160, seed=35),
 }
 
 
