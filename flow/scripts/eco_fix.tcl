@@ -129,6 +129,40 @@ if {$eco_part eq "electrical"} {
   repair_design -slew_margin 10 -cap_margin 10
   set_dont_use $dont_use
 
+  # Buffer the drivers of nets still over the slew limit
+  # The resizer leaves a few long nets of 1x gates over the limit. Each gets
+  # a strong buffer beside its driver that takes over the wire.
+  set slew_cell sg13g2_buf_8
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set slow_nets {}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [string match u_pad_* $name]} {
+      continue
+    }
+    lappend slow_nets [get_full_name $net]
+  }
+  foreach name [lsort -unique $slow_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string match u_pad_* [get_full_name $driver]]} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lappend touched [[sta::sta_to_db_net $net] getName]
+    insert_at_pin $slew_cell $loads $driver slew
+    puts "eco_fix: $name over the slew limit, now a buffer beside [get_full_name $driver]"
+  }
+
   # Bring early port registers of mode capture towards the mean
   # Sign-off holds each register on a port path within 0.5 ns of the mean
   # clock arrival of all the clock's registers. The early ones, SPI registers
