@@ -72,6 +72,46 @@ proc insert_at_pin {cell pins where name} {
   lappend ::touched eco_${::eco_part}_net_$::count
 }
 
+# Put delay cells in front of hold endpoints in each mode
+# A round times the new cells with no wire, so each cell is chosen for the
+# slack left and the next round looks again. An endpoint with less than 2 ns
+# of setup slack is left and reported.
+proc mend_hold {margins cells scene} {
+  foreach {mode margin} $margins {
+    read_mode $mode
+    for {set round 0} {$round < 10} {incr round} {
+      set endpoints {}
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input"} {
+          lappend endpoints [list $pin [get_property $path slack]]
+        }
+      }
+      puts "eco_fix: mode $mode, $scene corner, round $round, [llength $endpoints] hold endpoints below $margin ns"
+      if {![llength $endpoints]} {
+        break
+      }
+      foreach entry $endpoints {
+        lassign $entry pin slack
+        foreach {bound cell} $cells {
+          if {$slack < $bound} {
+            break
+          }
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < 2.0} {
+          puts [format "eco_fix: %s left, hold %.3f ns, setup %.3f ns" [get_full_name $pin] $slack $setup]
+          continue
+        }
+        lappend ::touched [[[sta::sta_to_db_pin $pin] getNet] getName]
+        insert_at_pin $cell $pin $pin hold
+        puts [format "eco_fix: %s before %s, hold %.3f ns" $cell [get_full_name $pin] $slack]
+      }
+    }
+  }
+}
+
 read_mode func
 puts [format "eco_fix: %s, before, func setup WNS %.3f ns, hold WNS %.3f ns" $eco_part \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -129,12 +169,13 @@ if {$eco_part eq "electrical"} {
   repair_design -slew_margin 10 -cap_margin 10
   set_dont_use $dont_use
 
-  # Buffer the drivers of nets still over the slew limit
-  # The resizer leaves a few long nets of 1x gates over the limit. Each gets
-  # a strong buffer beside its driver that takes over the wire.
+  # Buffer the drivers of nets still over the slew or capacitance limit
+  # The resizer leaves a few long nets of 1x gates over the limits, such as a
+  # placement buffer 830 um from its only load. Each gets a strong buffer
+  # beside its driver that takes over the wire.
   set slew_cell sg13g2_buf_8
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -violators
   set violators [sta::redirect_string_end]
   set slow_nets {}
   foreach line [split $violators \n] {
@@ -160,7 +201,7 @@ if {$eco_part eq "electrical"} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lappend touched [[sta::sta_to_db_net $net] getName]
     insert_at_pin $slew_cell $loads $driver slew
-    puts "eco_fix: $name over the slew limit, now a buffer beside [get_full_name $driver]"
+    puts "eco_fix: $name over the slew or capacitance limit, now a buffer beside [get_full_name $driver]"
   }
 
   # Bring early port registers of mode capture towards the mean
@@ -265,51 +306,19 @@ if {$eco_part eq "electrical"} {
     puts "eco_fix: [llength $pins] clock pins of $net over [expr {$clock_slew_limit * 1000}] ps, now a buffer"
   }
   puts "eco_fix: [dict size $by_net] clock leaves buffered"
+
+  # Put delay cells in front of hold endpoints at the slow corner
+  # Pad inputs to the scan heads of the test modes miss hold at the slow
+  # corner as well, where the tree is slowest against the pad. On this
+  # session's slow corner the timing is that of sign-off.
+  mend_hold {shift 0.05 capture 0.05 func 0.05} {-0.5 sg13g2_dlygate4sd3_1 -0.12 sg13g2_dlygate4sd1_1 1 sg13g2_buf_1} slow
 }
 
 if {$eco_part eq "hold"} {
-  # Put delay cells in front of hold endpoints in every mode
-  # A round times the new cells with no wire, so each cell is chosen for the
-  # slack left and the next round looks again. The test modes keep a wider
-  # margin for their port paths, which sign-off read up to 0.044 ns worse
-  # than the flow on route-5. An endpoint with less than 2 ns of setup slack
-  # at this corner is left and reported.
-  set hold_margins {shift 0.08 capture 0.08 func 0.05}
-  set hold_cells {-0.2 sg13g2_dlygate4sd3_1 -0.05 sg13g2_dlygate4sd1_1 1 sg13g2_buf_1}
-  foreach mode {shift capture func} {
-    read_mode $mode
-    set hold_margin_fix [dict get $hold_margins $mode]
-    for {set round 0} {$round < 10} {incr round} {
-      set endpoints {}
-      foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-          -slack_max $hold_margin_fix] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin direction] eq "input"} {
-          lappend endpoints [list $pin [get_property $path slack]]
-        }
-      }
-      puts "eco_fix: mode $mode, round $round, [llength $endpoints] hold endpoints below $hold_margin_fix ns"
-      if {![llength $endpoints]} {
-        break
-      }
-      foreach entry $endpoints {
-        lassign $entry pin slack
-        foreach {bound cell} $hold_cells {
-          if {$slack < $bound} {
-            break
-          }
-        }
-        set setup [get_property $pin slack_max]
-        if {[string is double -strict $setup] && $setup < 2.0} {
-          puts [format "eco_fix: %s left, hold %.3f ns, setup %.3f ns" [get_full_name $pin] $slack $setup]
-          continue
-        }
-        lappend touched [[[sta::sta_to_db_pin $pin] getNet] getName]
-        insert_at_pin $cell $pin $pin hold
-        puts [format "eco_fix: %s before %s, hold %.3f ns" $cell [get_full_name $pin] $slack]
-      }
-    }
-  }
+  # Put delay cells in front of hold endpoints at the fast corner
+  # The test modes keep a wider margin for their port paths, which sign-off
+  # read up to 0.044 ns worse than the flow on route-5.
+  mend_hold {shift 0.08 capture 0.08 func 0.05} {-0.2 sg13g2_dlygate4sd3_1 -0.05 sg13g2_dlygate4sd1_1 1 sg13g2_buf_1} fast
 }
 puts "eco_fix: $count cells added"
 detailed_placement
