@@ -39,6 +39,18 @@ proc read_mode {mode {spef ""}} {
   }
   read_mode_sdc $mode
   set_propagated_clock [all_clocks]
+
+  # Drop the exceptions of the functional modes
+  # A mode's constraints are read over those of the mode before, and the
+  # functional modes' hold exceptions from spi_cs_n and from adc_i to the
+  # scan data pins would hide the test modes' port paths. On the first
+  # layout of this RTL they hid eight shift and capture hold misses of up
+  # to 2.06 ns.
+  if {$mode in {shift capture}} {
+    unset_path_exceptions -from [get_ports spi_cs_n] -to [get_clocks clk]
+    unset_path_exceptions -from [get_ports {adc_i[*]}] -to [get_pins -hierarchical */SCD]
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks ts_clk]
+  }
   if {$::eco_part eq "hold"} {
     set scaled [file rootname $spef]_fast.spef
     scale_spef $spef $scaled fast
@@ -112,8 +124,10 @@ proc mend_hold {margins cells scene} {
   }
 }
 
-read_mode func
-puts [format "eco_fix: %s, before, func setup WNS %.3f ns, hold WNS %.3f ns" $eco_part \
+# Start in the first mode that the part repairs
+set first_mode [expr {$eco_part eq "hold" ? "shift" : "func"}]
+read_mode $first_mode
+puts [format "eco_fix: %s, before, %s setup WNS %.3f ns, hold WNS %.3f ns" $eco_part $first_mode \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 # Record where every cell stands
