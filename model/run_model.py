@@ -68,6 +68,11 @@ CASES = {
     "sfo_minus": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
                       taps=[(0, 1.0), (3, 0.45 * np.exp(0.7j))], offset=0.0, sfo_ppm=-120.0,
                       symbols=128, min_packets=8, seed=24),
+    # The echo puts TMCC carriers 101 and 349 in notches 13 dB deep, so the
+    # TMCC decision rests on carriers 131 and 286.
+    "tmcc_notch": dict(guard="1/32", modulation="QPSK", rate="1/2", snr_db=10.0,
+                       taps=[(0, 1.0), (2, 0.8 * np.exp(0.227j))], offset=0.0, sfo_ppm=-125.0,
+                       symbols=100, min_packets=1, seed=51),
     # Long enough that the second frame start reaches the byte deinterleaver
     # and the packets after it leave the chip.
     "frame_two": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,

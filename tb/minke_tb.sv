@@ -1528,7 +1528,7 @@ module minke_tb;
     foreach (phases[i])
       case (phases[i])
         "workload", "qpsk_r23", "qam16_r78", "offset2", "window_move", "qam16_r34", "qam16_r34_low_snr",
-        "sfo_plus", "sfo_minus", "echo_strong", "frame_two": begin
+        "sfo_plus", "sfo_minus", "echo_strong", "frame_two", "tmcc_notch": begin
           if (source.loop)
             fail($sformatf("data test %s cannot follow a looped-case test", phases[i]));
           if (i == 0)
@@ -1581,7 +1581,8 @@ module minke_tb;
         switch_case(phases[phase]);
       case (phases[phase])
         "workload": run_data(1, 1);
-        "qpsk_r23", "window_move", "qam16_r34", "sfo_plus", "sfo_minus", "echo_strong", "frame_two": run_data(1, 0);
+        "qpsk_r23", "window_move", "qam16_r34", "sfo_plus", "sfo_minus", "echo_strong", "frame_two",
+        "tmcc_notch": run_data(1, 0);
         // The model corrects one to eight bytes a packet in this case at 23 dB.
         "qam16_r34_low_snr": begin
           corrected_per_packet = 8;
