@@ -98,7 +98,7 @@
       "+test=window_move +case=tmcc_move",
       "+test=qam16_r34,qam16_r34_low_snr",
       "+test=sfo_plus,sfo_minus",
-      "+test=echo_strong,tmcc_notch",
+      "+test=tmcc_notch,echo_strong",
       "+test=frame_two",
       "+test=reset_pin,unsupported",
       "+test=reset_core,reset_sample",
