@@ -197,7 +197,9 @@ requirements and the specification added the rows C6 and C7.
        after timing lock has a magnitude of 6 to 8 with the turn against 1 to
        3 without, and every other sum is unchanged (a copy of the bench with
        a display of the sum). The sign-off bench check passes 17 of 17 runs
-       on 101649f. The turn has not been through the layout flow yet.
+       on 101649f. Run ``test=tmcc_notch,echo_strong`` puts a +1 sample move
+       on B4 with carriers 101 and 349 in echo notches, where a turn
+       28 degrees off loses frame sync. The turn is laid out in ``route-6``.
    * - C7
      - The specification gives the pilot rotator's error as within 0.12% of
        the exact turn for a pilot of magnitude 1,000 or more. Pilot
