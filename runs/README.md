@@ -21,6 +21,7 @@ the run. Runs use 8 OpenROAD threads.
 | `route-4` | RTL of 4efb3bd (test-mode reset requests), falling-edge scan flip-flops behind a lockup, repair after the antenna jumpers, ECO in func and capture (4efb3bd to fe0d51d) | 74,874 | +0.458 ns after the func ECO | 0 | 0 router violations in 3,322 s; see `runs/route-4.rst` |
 | `cts-3` | designed clock tree on the RTL of the second freeze; flow parasitics as sign-off's | 82,855 | +0.436 ns after repair | 0 | register latency 1.86 to 3.93 ns, 13 levels, 1,026 hold buffers; see `runs/cts-3.rst` |
 | `route-5` | the chip of the second freeze: falling-edge flip-flops first in their chains, held outline, test-mode hold in the tree and global route stages, pilot rotator inputs registered | 82,855 | +0.346 ns after the func ECO | 0 | 0 router violations in 2,955 s; see `runs/route-5.rst` |
+| `route-6` | RTL with the TMCC turn (C6); register delay cells of at most four loads; ECO stages on extracted parasitics for electrical repair, port skew and hold at both corners | 84,109 | +0.640 ns placed, +1.191 ns after the electrical ECO | 0 | 0 router violations in 2,614 s; sign-off passes slack, clocks and electrical (`r6final2`); see `runs/route-6.rst` |
 
 ## place-1: scan data pins in the functional modes
 
@@ -147,6 +148,8 @@ parasitics; detailed routing and extraction have not been run.
 | `p3_power` | `route-4` | power, ir | every measured item passes; VDD 0.253%, VSS 0.301% | `runs/ir-route4.rst` |
 | `p4_timing` | `route-5` | the timing group | setup met, one hold endpoint, slew, capacitance, clock slew and port skew open | `runs/route-5.rst` |
 | `p5_full` | `route-5` | every check in every mode, from commit 67e0bd2 | see the README | `runs/route-5.rst`, `runs/ir-route5.rst`, `runs/route-5/` |
+| `r6final2` | `route-6` before the stream-out | slack, clocks, electrical, antenna, routing | every item passes; setup +0.623 ns, hold +0.097 ns | `runs/route-6.rst` |
+| `r6_full` | `route-6` | every check in every mode, with `--record`, from a clean checkout of commit 9f81a9b | SIGNOFF PASS, 29 checks pass; figures in `runs/signoff.csv` | `runs/route-6.rst`, `runs/ir-route6.rst` |
 
 ## Pads
 
