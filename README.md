@@ -85,70 +85,69 @@ netlist and the pad table against the pad rules of the requirements.
 `make timing-table` times every mode at slow and fast with the flow's own
 parasitics and sets the result against a sign-off run's figures. Each own script also runs its bad-input cases in `tests/cases/` and
 fails if one of them passes. The full run takes several hours and is not part
-of CI. The chip is not signed off: `signoff/pending` lists every miss.
+of CI. `signoff/pending` lists what stays open.
 
 ## Targets and results
 
-Figures of the routed chip come from flow run `route-5` (the RTL of the second
-freeze) and its full sign-off run `p5_full` in every mode, made from commit
-67e0bd2 (verdict SIGNOFF OPEN: 25 checks pass, and mutants, slack, clocks,
-electrical and record stay open as `signoff/pending` lists them), unless a
-row names another run. `p4_timing` is
-the timing part of the same sign-off on the same database. `runs/README.md`
-holds the run table and the records.
+Figures of the routed chip come from flow run `route-6` (the RTL with the
+TMCC turn) and its full sign-off run `r6_full` in every mode, made from a
+clean checkout of commit 9f81a9b with `--record` (verdict SIGNOFF PASS: 29
+checks pass, and `runs/signoff.csv` holds its figures), unless a row names
+another run. `runs/README.md` holds the run table and the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode, worst +0.520 ns (shift), +0.671 ns in func | `p4_timing` on `route-5` |
-| hold | 0 at every corner, 50 ps uncertainty | met in func and bist at every corner; shift and capture -0.029 ns at fast on one endpoint (`adc_i[0]` to the head of chain 0) | `p4_timing` on `route-5` |
-| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | `p4_timing` on `route-5` |
-| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode | `p4_timing` on `route-5` |
-| slew and capacitance | Liberty's and the SDC's | 22 pins over the slew limit at slow (worst 3.30 ns against 2.51), `cs_ram1` `A_DOUT[7]` and `[5]` at 74.2 fF against 64 | `p4_timing` on `route-5` |
-| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 39 of 10,144 pins over, worst 163.8 ps; capture port registers 0.523 ns, 4 of 33 | `p4_timing` on `route-5` |
-| cells | 33,000 planned, 66,000 ceiling | 82,855 after synthesis, 71,569 without synthesis buffers, `CMAC_COUNT` = 2 | `route-5` |
-| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um (13.67 mm2), core 2977.92 x 2974.86 um | `route-5`, `own-utilization`, `pad-table` |
-| core utilization | 52% starting, then the outline is held | 52.95% of the core less the keep-out, as the specification states for the frozen netlist | `own-utilization` on `route-5` |
-| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations in 2,955 s, no open, no antenna violation | `route-5`, `p5_full` (routing, antenna) |
-| density | the kit's density deck | passes on the routed chip (Metal2 39.1% overall, lowest 800 um window 30.3%) | `make gds` on `route-5` |
-| DRC and LVS | clean | DRC: 0 violations in every deck of the kit (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, are noted and not counted); LVS: 29 of 29 items pass | `p5_full` |
-| flow against sign-off timing | - | setup within 0.101 ns, hold within 0.044 ns, in every mode at slow and fast | `make timing-table` against `p4_timing` |
-| burst | 12,000 cycles | 10,174 cycles (bench run `test=workload`) | `p5_full` (bench) |
-| scan | 8 chains | 8 chains of 1,266 to 1,267 flip-flops, 2 lockup latches; every chain shifts at its full length | `own-scan-shift` on `route-5` |
-| testbench | every run passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four starts each | `p5_full` (bench, gatesim) |
-| memory BIST | passes on the final netlist | 14 of 14 macros pass (`BIST_PASS` 0x3FFF), first SPI accesses after each reset as the interface states | `own-bist-gatesim` on `route-5` |
-| coverage | 90% lines and branches | 97.3% lines, 96.8% branches | `ci1`, `p5_full` |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control 17 of 20 | `ci1`, `p5_full` |
-| macro clock offset (R8) | 0.7 to 0.9 ns | 10 of 32 macro clock pins outside, 0.671 to 1.012 ns | `own-clock-skew` on `route-5` with its SPEF |
-| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | power 41.7 mW (power check); VDD 0.255% and VSS 0.253% at the solver's 40.9 mW (0.32% at 1.25 times); current density at most 36.4% of the DC limit at 1.25 times, on Metal1 cell rails | `p5_full` (power, ir), `own-current-density` |
-| pads | 69, sides and supply pairs of the requirements | every rule passes | `pad-table` on `route-5` |
+| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner, worst +0.623 ns | `r6_full` (slack) |
+| hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.097 ns | `r6_full` (slack) |
+| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | `r6_full` (slack) |
+| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode | `r6_full` (sdc) |
+| slew, capacitance, fanout | Liberty's and the SDC's | 37 of 37 items pass | `r6_full` (electrical) |
+| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 32 of 32 items pass | `r6_full` (clocks) |
+| cells | 33,000 planned, 66,000 ceiling | 84,109 after synthesis, 72,695 without synthesis buffers, `CMAC_COUNT` = 2 | `route-6` |
+| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um (13,674,612 um2), core 2977.92 x 2974.86 um | `r6_full` (goals), `pad-table` |
+| core utilization | 52% starting, then the outline is held | 53.11% of the core less the keep-out, as the specification states for the frozen netlist | `own-utilization` on `route-6` |
+| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations in 2,614 s, no overflow, no open, no antenna violation | `route-6`, `r6_full` (routing, antenna) |
+| density | the kit's density deck | passes on the routed chip | `make gds` on `route-6` |
+| DRC and LVS | clean | DRC: 0 violations in the main and extra decks of the kit (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, are noted and not counted); LVS: 29 of 29 items pass | `r6_full` |
+| flow against sign-off timing | - | the flow's figures before the ECO stages were 0.1 ns or less from sign-off's on `route-5`; not remade on `route-6` | `make timing-table` against `p4_timing` |
+| burst | 12,000 cycles | 10,174 cycles (bench run `test=workload`) | `r6_full` (bench) |
+| scan | 8 chains | 10,181 flip-flops in 8 chains; every chain shifts at its full length | `own-scan-shift` on `route-6` |
+| testbench | every run passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four starts each | `r6_full` (bench, gatesim) |
+| memory BIST | passes on the final netlist | 14 of 14 macros pass (`BIST_PASS` 0x3FFF) | `own-bist-gatesim` on `route-6` |
+| coverage | 90% lines and branches | 97.5% lines, 97.0% branches | `r6_full` (coverage) |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 | `r6_full` (mutants) |
+| macro clock offset (R8) | 0.7 to 0.9 ns | 4 of 32 macro clock pins outside (`ce_ram0` 0.589 and 0.680 ns, `ce_ram1` 1.053 ns) | `own-clock-skew` on `route-6` with its SPEF |
+| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | power 41.47 mW; VDD 0.278% and VSS 0.232% at the solver's 40.6 mW (at most 0.35% at 1.25 times); current density at most 39.3% of the DC limit at 1.25 times, on Metal1 cell rails | `r6_full` (power, ir), `own-current-density`, `runs/ir-route6.rst` |
+| pads | 69, sides and supply pairs of the requirements | every rule passes | `pad-table` on `route-6` |
+| hand-off views | read back against the netlist | GDS, LEF, Liberty and SPEF at three corners, netlist and four SDCs pass `views-check` | `make views` on `route-6` |
 
 ## Closed and open
 
 Closed:
 
+- `minke_chip` signs off: run `r6_full` reads SIGNOFF PASS in every mode and corner, with DRC and LVS
+  clean, on the chip that make rebuilds from this repository (`route-6`).
 - Full RTL of every unit with all 14 macros at their kit sizes, and the 69-pad ring in `minke_chip`. The RTL
-  is frozen again after the last batch of changes (see the specification's RTL freeze section).
+  is frozen again after the last batch of changes, the TMCC turn of review finding C6 among them (see the
+  specification's RTL freeze section).
 - Top-level testbench (twelve runs, some chaining several tests) and unit benches of `tdi` and `pilot_ctl`
-  pass on the RTL and in gate simulation of both netlists; coverage is in CI.
-- The chip is routed with no router violation and streamed to GDS with seal ring and a density fill that
-  passes the kit's deck; the full sign-off run `p5_full` has been made in every mode on it.
-- Review findings R1 to R7, R9 and C1 to C5 are fixed; C7 is corrected in the specification.
-- The clock tree is designed from the floorplan (`runs/cts-3.rst`), the flow's timing agrees with sign-off's
-  (`runs/route-5.rst`), and the scan chains put falling-edge flip-flops first with no lockup race.
+  pass on the RTL and in gate simulation of both netlists; coverage and mutants are in CI.
+- Review findings R1 to R7, R9 and C1 to C6 are fixed; C7 is corrected in the specification.
+- The clock tree is designed from the floorplan (`runs/cts-3.rst`), and the ECO stages work on extracted
+  parasitics with each corner timed as sign-off times it (`runs/route-6.rst`).
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open:
 
-- The chip is not signed off: the full run `p5_full` reads SIGNOFF OPEN. Its misses are one shift and capture
-  hold endpoint at the fast corner (-0.029 ns, `adc_i[0]` to the head of chain 0), 22 slew pins and the two
-  `cs_ram1` data outputs over 64 fF, 39 clock pins over 150 ps at the typical corner (163.8 ps at worst),
-  capture port skew of 0.523 ns, and mutants at 25 of 30. No ECO round was run after `p4_timing`.
-- R8: on the routed chip 10 of 32 macro clock pins lie outside 0.7 to 0.9 ns ahead of their registers
-  (0.671 to 1.012 ns), although the clock tree stage set all but `vit_ram` inside the window.
-- C6: since the FFT no longer undoes the window moves, the TMCC differentials lose most of their margin at
-  each move after timing lock, and a bit can come out wrong at low SNR. The fix needs an RTL change in
-  `pilot_ctl`, which this layout does not have.
-- The bench runs take 120 to 145 s in all, over the 40 s that keeps gate simulation and mutants quick.
+- Release 1.0 is not made. A release run compares its figures with the record, which `r6_full` wrote, so a
+  `--release` run on a clean checkout is the next step; it has not been run.
+- R8: 4 of 32 macro clock pins lie outside 0.7 to 0.9 ns ahead of their registers (`signoff/pending`), on
+  the two estimator macros, whose pin-edge registers are shared. Sign-off meets setup and hold at every
+  macro pin.
+- Mutants 3, 7, 21 and 23 survive (26 of 30 are caught, over the 85% needed). Mutant 21 (the estimator's
+  clock-gate enable held on) changes no port. Mutants 3 (`u_tdi.length_next` not reset), 7 (a far trial bin
+  of the offset search) and 23 (one bit of a Viterbi branch difference) have no short case that shows them.
+- The bench runs take about 155 s in all, over the 40 s that keeps gate simulation and mutants quick.
 - The TMCC, AC and energy-dispersal tables of the model have not been checked against ARIB STD-B31, whose
   text is not at hand here.
 - Power and IR drop are static figures at the typical corner, from an activity without cell delays.
-- `make review` has not been run on `route-5`.
+- `make review` and `make timing-table` have not been run on `route-6`.
