@@ -8,11 +8,16 @@ sample port on the west edge, the transport stream on the east edge, the host
 SPI, the clock and the reset on the north edge, and the test and AGC pins on
 the south edge.
 
-Layout figures in these notes come from flow run ``route-5``, the chip of the
-second RTL freeze, and its sign-off runs ``p4_timing`` (timing) and
-``p5_full`` (every check), except the power and IR figures, which come from
-run ``p3_power`` on the earlier ``route-4``. The chip is not signed off; the
-README lists what is open.
+The signed-off chip is flow run ``route-6``, the RTL with the TMCC turn,
+whose full sign-off run ``r6_full`` passes every check in every mode. Its
+timing, power, IR and current-density figures are in the README's targets
+table and the run records route-6 and ir-route6 (41.47 mW at the typical
+corner, VDD drop 0.278%, VSS 0.232%, current density at most 39.3% of the DC
+limit at 1.25 times the peak). The tables below still give the figures of the
+earlier flow run ``route-5`` (sign-off runs ``p4_timing`` and ``p5_full``) and,
+for power and IR, of run ``p3_power`` on ``route-4``, which have not been
+redrawn for ``route-6``. On ``route-6`` hold is met in every mode, so the
+chain 0 hold miss below is gone.
 
 Pins
 ----
