@@ -112,13 +112,13 @@ review: route
 	    env REVIEW_CORNER=$$corner $(OPENROAD) flow/scripts/review_runs.tcl || exit 1; \
 	done
 
-# Flow timing of every mode at slow and fast, one OpenROAD run each, on the
+# Flow timing of every mode at each corner, one OpenROAD run each, on the
 # final database and its extracted SPEF, against a sign-off run's figures
 TABLE_RUN ?= build/signoff/full
 timing-table: route
 	@mkdir -p $(BUILD_DIR)/reports/timing_table; status=0; \
 	for mode in func bist shift capture; do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    env THREADS=4 TABLE_MODE=$$mode TABLE_CORNER=$$corner TABLE_DB=$(BUILD_DIR)/6_final.odb \
 	      TABLE_SPEF=$(BUILD_DIR)/6_final.spef TABLE_OUT=$(BUILD_DIR)/reports/timing_table/$${mode}_$$corner.txt \
 	      $(OPENROAD) flow/scripts/timing_table.tcl > $(BUILD_DIR)/reports/timing_table/$${mode}_$$corner.log 2>&1 \

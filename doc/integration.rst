@@ -9,15 +9,9 @@ SPI, the clock and the reset on the north edge, and the test and AGC pins on
 the south edge.
 
 The signed-off chip is flow run ``route-6``, the RTL with the TMCC turn,
-whose full sign-off run ``r6_full`` passes every check in every mode. Its
-timing, power, IR and current-density figures are in the README's targets
-table and the run records route-6 and ir-route6 (41.47 mW at the typical
-corner, VDD drop 0.278%, VSS 0.232%, current density at most 39.3% of the DC
-limit at 1.25 times the peak). The tables below still give the figures of the
-earlier flow run ``route-5`` (sign-off runs ``p4_timing`` and ``p5_full``) and,
-for power and IR, of run ``p3_power`` on ``route-4``, which have not been
-redrawn for ``route-6``. On ``route-6`` hold is met in every mode, so the
-chain 0 hold miss below is gone.
+whose full sign-off run ``r6_full`` passes every check in every mode. The
+figures below come from that run and from the project's own checks on the
+same database. The run records route-6 and ir-route6 hold the reports.
 
 Pins
 ----
@@ -123,9 +117,9 @@ Note two gaps in what timing covered:
 - A mode 0 host changes ``spi_mosi`` at the falling edge, 50 ns after the
   rising edge at 10 MHz plus its own delay, later than the 45 ns timed.
 
-In ``p4_timing`` on ``route-5`` the sign-off check of these budgets and
+In ``r6_full`` on ``route-6`` the sign-off check of these budgets and
 derates passed 40 of 40 items in every mode, and no port missed setup or hold
-in mode ``func``.
+in any mode.
 
 Reset
 -----
@@ -179,7 +173,7 @@ rises. A frame whose ``spi_cs_n`` falls at or after the rise of ``rst_n`` is
 accepted, so it can be the first frame after reset. Edges that coincide at the
 pins may be taken in either order. Bench run ``test=reset_pin`` covers this
 rule on the RTL, and the memory BIST gate simulation on the final netlist of
-``route-5`` reads ``VERSION`` in the frame that starts as ``rst_n`` rises.
+``route-6`` reads ``VERSION`` in the frame that starts as ``rst_n`` rises.
 
 SPI
 ---
@@ -240,13 +234,13 @@ Scan chains
 Every flip-flop is on one of eight chains except the first stages of the
 synchronizers. Chain k runs from ``adc_i[k]`` to ``scan_out[k]``, and every
 flip-flop adds one shift cycle. The lengths depend on the netlist. In
-``route-5`` the chains hold 10,133 flip-flops and two lockup latches.
+``route-6`` the chains hold 10,181 flip-flops and two lockup latches.
 
 =======  ==============  ==================  ==========================
-chains   scan in         scan out            flip-flops in ``route-5``
+chains   scan in         scan out            flip-flops in ``route-6``
 =======  ==============  ==================  ==========================
-0 to 4   ``adc_i[k]``    ``scan_out[k]``     1,267 each
-5 to 7   ``adc_i[k]``    ``scan_out[k]``     1,266 each
+0 to 4   ``adc_i[k]``    ``scan_out[k]``     1,273 each
+5 to 7   ``adc_i[k]``    ``scan_out[k]``     1,272 each
 =======  ==============  ==================  ==========================
 
 Chain 0 starts with the ``adc_clk`` branch and chain 1 with the ``spi_sclk``
@@ -302,9 +296,9 @@ Test results
 ~~~~~~~~~~~~
 
 ======================  =======================================================================================
-item                    result on ``route-5`` (``p4_timing``, own checks)
+item                    result on ``route-6`` (``r6_full``, own checks)
 ======================  =======================================================================================
-hold, shift, capture    -0.029 ns at the fast corner on one endpoint, ``adc_i[0]`` to the head of chain 0
+hold, shift, capture    met at every corner, worst +0.097 ns at the fast corner
 output setup, shift     met
 output setup, capture   not timed at speed, by the capture protocol
 scan shift              every chain at its full length, every flip-flop holds its bit (``own-scan-shift``)
@@ -314,11 +308,12 @@ memory BIST             14 of 14 macros pass (0x0006, 0x3FFF), first reads as th
 Power
 -----
 
-The peak power is 40.06 mW (32.67 mA) at the typical corner (1.20 V, 25 C),
-averaged over the workload's worst burst window of 115.721 us with the FFT,
-the estimator and the decoders running. It comes from sign-off run
-``p3_power`` on ``route-4`` with the activity of bench run ``test=workload
-+adc_real``, as the run record ir-route4 gives it with the figures below.
+The peak power is 41.47 mW at the typical corner (1.20 V, 25 C), averaged
+over the workload's worst burst window of 115.7 us with the FFT, the
+estimator and the decoders running, and each rail carries 33.83 mA. It comes
+from sign-off run ``r6_full`` on ``route-6`` with the activity of bench run
+``test=workload +adc_real``, as the run record ir-route6 gives it with the
+figures below.
 
 The grid is a core ring and a mesh of 10 um straps at a 100 um pitch on
 TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal1 rails below and
@@ -328,10 +323,10 @@ Metal5 stripes over the macros. Static drop and current density were judged at
 ====================================  ==================  =================  ====================
 item                                  at peak             at 1.25 x peak     limit at 1.25 x peak
 ====================================  ==================  =================  ====================
-static drop, VDD                      3.04 mV, 0.253%     3.80 mV, 0.317%    2%
-static drop, VSS                      3.61 mV, 0.301%     4.51 mV, 0.376%    2%
-current density, worst item                               37.9% of DC limit  70% of DC limit
-busiest supply pad (VSS, east)        11.1 mA             13.8 mA
+static drop, VDD                      3.34 mV, 0.278%     4.18 mV, 0.348%    2%
+static drop, VSS                      2.78 mV, 0.232%     3.48 mV, 0.290%    2%
+current density, worst item                               39.3% of DC limit  70% of DC limit
+busiest supply pad (VSS, east)        11.55 mA            14.44 mA
 ====================================  ==================  =================  ====================
 
 The figures stop at the bond pads, so your bond wires and package must fit
@@ -371,3 +366,23 @@ the lower-metal blockages that it needs. It must also remove the Activ,
 GatPoly and top-metal fill where its devices go and keep the Activ density of
 the windows over the square at 25% or more. The supply can reach it only from
 the TopMetal1 and TopMetal2 straps above.
+
+Views
+-----
+
+``make views`` writes the views of the chip into ``build/minke/views/``:
+
+===============================  ==============================================================
+file                             contents
+===============================  ==============================================================
+``minke_chip.gds``               the layout with seal ring and fill, as sign-off judged it
+``minke_chip.lef``               abstract with the die outline, pins on the bond pads, blockages
+``minke_chip.v``                 netlist without fill cells
+``minke_chip_CORNER.lib``        timing model of mode ``func`` at ``slow``, ``typ`` and ``fast``
+``minke_chip_CORNER.spef``       extracted parasitics at each corner
+``minke_chip_MODE.sdc``          constraints of ``func``, ``bist``, ``shift`` and ``capture``
+===============================  ==============================================================
+
+The timing models start their arcs at the pins. The SDC's board driving cell
+is left out of them, so add your own clock and data drivers where you use
+them. The SDC files keep it, as sign-off timed the chip with it.

@@ -52,6 +52,32 @@ table are redrawn by::
      --title ", route-6, run r6_full" --instances build/signoff/r6_full/power/instances.tsv \
      --out runs/ir-route6
 
+Current density by layer at 1.25 times the peak, from the same check, with
+the worst item of each layer (width of a wire or number of cuts of a via,
+and its place in um):
+
+===============  =========  =========  ==========  =========  ==========================
+layer            items      worst mA   width/cuts  DC limit   worst item at
+===============  =========  =========  ==========  =========  ==========================
+Metal1 straps    961,826    0.0742     0.44 um     16.9%      VSS (3333.53, 2041.20)
+Metal1 cells     93,846     0.0629     0.16 um     39.3%      VDD (3244.46, 1697.22)
+Via1             14,741     0.0370     10 cuts     0.9%       VDD (1172.09, 2710.26)
+Metal2           43,154     0.0090     0.29 um     1.6%       VDD (3235.21, 2007.18)
+Via2             14,741     0.0370     10 cuts     0.9%       VDD (1172.09, 2710.26)
+Metal3           58,408     1.6725     18.00 um    4.6%       VDD (3388.00, 920.00)
+Via3             14,741     0.0370     10 cuts     0.9%       VDD (1172.09, 2710.26)
+Metal4           72,504     1.4700     15.80 um    4.7%       VDD (3409.10, 920.00)
+Via4             43,721     0.0370     10 cuts     0.9%       VDD (1172.09, 2710.26)
+Metal5           100,700    1.6725     18.00 um    4.6%       VDD (3408.00, 920.00)
+TopVia1          18,322     0.1853     11 cuts     1.2%       VDD (3235.00, 476.96)
+TopMetal1        22,036     2.5650     2.00 um     8.5%       VDD (289.00, 3375.00)
+TopVia2          2,521      3.3950     25 cuts     1.4%       VSS (350.00, 352.88)
+TopMetal2        21,800     3.3950     10.00 um    2.1%       VSS (351.96, 352.88)
+===============  =========  =========  ==========  =========  ==========================
+
+The bar is 70% of each layer's DC limit, so the worst item, a Metal1 cell
+rail at its minimum width, has 30.7 points to spare.
+
 The grid needs no change: 83% of the drop limit and 44% of the current
 density allowance are left. Not checked: glitch power (the activity comes
 from a simulation without cell delays), other corners than typical, dynamic

@@ -6,7 +6,7 @@ import json
 import pathlib
 import sys
 
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def main():
@@ -36,21 +36,25 @@ def main():
                 failures += 1
                 continue
             flow_setup, flow_hold = float(fields[2]), float(fields[4])
+            flow_setup_tns, flow_hold_tns = float(fields[3]), float(fields[5])
             keys = (f"setup_slack_{mode}_{corner_name}_ns", f"hold_slack_{mode}_{corner_name}_ns")
             if any(key not in figures for key in keys):
                 print(f"timing_agreement: FAIL sign-off has no figure {keys[0]} or {keys[1]}")
                 failures += 1
                 continue
             signoff_setup, signoff_hold = figures[keys[0]], figures[keys[1]]
-            rows.append((mode, corner, flow_setup, signoff_setup, flow_hold, signoff_hold))
+            rows.append((mode, corner, flow_setup, signoff_setup, flow_setup_tns,
+                         flow_hold, signoff_hold, flow_hold_tns))
 
     # Write the table
-    lines = [f"{'mode':8} {'corner':6} {'setup flow':>11} {'sign-off':>9} {'diff':>7} "
-             f"{'hold flow':>10} {'sign-off':>9} {'diff':>7}"]
-    for mode, corner, flow_setup, signoff_setup, flow_hold, signoff_hold in rows:
+    # WNS of flow and sign-off with their difference, and the flow's TNS
+    lines = [f"{'mode':8} {'corner':6} {'setup flow':>11} {'sign-off':>9} {'diff':>7} {'TNS flow':>9} "
+             f"{'hold flow':>10} {'sign-off':>9} {'diff':>7} {'TNS flow':>9}"]
+    for (mode, corner, flow_setup, signoff_setup, flow_setup_tns,
+         flow_hold, signoff_hold, flow_hold_tns) in rows:
         lines.append(f"{mode:8} {corner:6} {flow_setup:11.3f} {signoff_setup:9.3f} "
-                     f"{flow_setup - signoff_setup:7.3f} {flow_hold:10.3f} {signoff_hold:9.3f} "
-                     f"{flow_hold - signoff_hold:7.3f}")
+                     f"{flow_setup - signoff_setup:7.3f} {flow_setup_tns:9.3f} {flow_hold:10.3f} "
+                     f"{signoff_hold:9.3f} {flow_hold - signoff_hold:7.3f} {flow_hold_tns:9.3f}")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.out).write_text(text)
     print(text, end="")

@@ -39,6 +39,12 @@ if (( up_to_date )); then
   exit 0
 fi
 
+# Report only, with STAGE_DRY_RUN=1
+if [[ ${STAGE_DRY_RUN:-0} == 1 ]]; then
+  echo "$name: would run"
+  exit 0
+fi
+
 # Run the stage, keeping its log
 rm -f "$stamps/$name.sha256"
 echo "$name: running, log in $logs/$name.log"

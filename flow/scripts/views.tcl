@@ -43,9 +43,17 @@ read_spef $views/${top}_${view_corner}.spef
 
 # Write the timing model of mode func
 # The sign-off form of the constraints is read, with the TS clock on its port.
+# Its board driving cell is left out, because the model would otherwise count
+# that cell's delay into every arc from an input (0.15 to 0.18 ns at
+# typical from a clock pin), and the board's own driver is added where the
+# model is used.
 set ::minke_mode func
 set ::minke_flow 0
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 source $root/flow/sdc/minke_func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_${view_corner} $views/${top}_${view_corner}.lib
 
