@@ -77,3 +77,52 @@ The own R8 check (``make own-clock-skew``) misses 4 of 32 macro clock pins,
 against 10 on ``route-5``: ``ce_ram0`` at 0.680 and 0.589 ns and ``ce_ram1``
 at 1.053 ns. The two estimator macros share pin-edge registers, so the tree
 stage's delay cells for one move the other.
+
+Timing of every mode and corner
+-------------------------------
+
+The full run ``r6_full`` gives the worst slack of each mode and corner below,
+in ns. No endpoint fails, so the total negative slack is 0 in every row. The
+flow's own timing of the same database (``make timing-table``, OpenROAD with
+the flow's extraction scaled to each corner) also gives a TNS of 0
+everywhere, and its worst slacks lie 0.017 to 0.039 ns below sign-off's,
+except in ``capture`` at slow. There the flow's worst path,
+``u_chan_est.write_slot[0]`` to ``u_time_interp.prep_new_phase[8]`` through
+a string of seven placement buffers, reads +1.191 ns, and sign-off reads it
+at +1.639 ns.
+
+========  =======  =========  =========  ====
+mode      corner   setup WNS  hold WNS   TNS
+========  =======  =========  =========  ====
+func      slow     +1.093     +0.193     0
+func      typ      +4.009     +0.147     0
+func      fast     +4.276     +0.097     0
+bist      slow     +1.093     +0.193     0
+bist      typ      +4.009     +0.147     0
+bist      fast     +4.276     +0.097     0
+shift     slow     +0.623     +0.193     0
+shift     typ      +4.048     +0.147     0
+shift     fast     +5.835     +0.097     0
+capture   slow     +1.482     +0.193     0
+capture   typ      +3.306     +0.147     0
+capture   fast     +3.632     +0.097     0
+========  =======  =========  =========  ====
+
+The worst setup path is the shift output ``spi_miso`` at slow (+0.623 ns),
+and in ``func`` the output ``agc_pwm`` (+1.093 ns). The worst hold path at
+slow and typical ends on the data input of ``ce_ram0``, and at fast lies
+between two registers of ``u_bdi`` (+0.097 ns). ``route-6/worst_paths.txt``
+lists the worst setup and hold path of each of the 24 pairs and prints the
+slow setup and fast hold paths in full (``scripts/worst_paths.py``).
+``route-6/timing_agreement.txt`` holds the flow's figures beside
+sign-off's.
+
+Review findings R1, R4 and R8
+-----------------------------
+
+``make review`` on the final database (``route-6/review.txt``) meets hold on
+every macro input at both corners: at least +0.154 ns at slow and +0.080 ns
+at fast over the 1,970 data, address and control pins of the 14 macros. The
+chip holds 1,064 hold buffers in all. The SPI frame reset (R1) has +1.58 ns
+of removal at slow and +0.52 ns at fast, and the re-estimation loop (R4) has
++2.06 ns of setup at slow.

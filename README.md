@@ -69,12 +69,13 @@ times it. `make gds`
 streams the chip with the kit's seal ring and density fill, and `make views`
 writes the hand-off views into `build/minke/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners (each from an
-OpenROAD run of its own), the netlist without fill cells, and the SDC of each
-mode, which `make views-check` reads back against the netlist (ports,
+OpenROAD run of its own, and the Liberty without the SDC's board driving
+cell), the netlist without fill cells, and the SDC of each mode, which `make views-check` reads back against the netlist (ports,
 directions and buses of the LEF and Liberty, SPEF nets, GDS top cell and
 size). `make review` times the review findings R1, R4 and R8 at both corners.
 Each stage keeps its database in `build/minke/` and runs again only when the
-content of one of its inputs changes.
+content of one of its inputs changes. With `STAGE_DRY_RUN=1`, make only
+reports which stages would run.
 
 `make signoff` rebuilds the chip to GDS and runs the sign-off command, then the
 project's own scripts (`make own-checks`): the four-state reset simulation,
@@ -82,8 +83,8 @@ utilization of the core less the keep-out, clock skew with the macro clock
 offsets, current density and pad currents on the supply grid, the scan shift
 simulation through the eight chains, memory BIST of the 14 macros on the final
 netlist and the pad table against the pad rules of the requirements.
-`make timing-table` times every mode at slow and fast with the flow's own
-parasitics and sets the result against a sign-off run's figures. Each own script also runs its bad-input cases in `tests/cases/` and
+`make timing-table` times every mode at slow, typical and fast with the flow's
+own parasitics and sets the result against a sign-off run's figures. Each own script also runs its bad-input cases in `tests/cases/` and
 fails if one of them passes. The full run takes several hours and is not part
 of CI. `signoff/pending` lists what stays open.
 
@@ -109,7 +110,7 @@ another run. `runs/README.md` holds the run table and the records.
 | routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations in 2,614 s, no overflow, no open, no antenna violation | `route-6`, `r6_full` (routing, antenna) |
 | density | the kit's density deck | passes on the routed chip | `make gds` on `route-6` |
 | DRC and LVS | clean | DRC: 0 violations in the main and extra decks of the kit (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, are noted and not counted); LVS: 29 of 29 items pass | `r6_full` |
-| flow against sign-off timing | - | the flow's figures before the ECO stages were 0.1 ns or less from sign-off's on `route-5`; not remade on `route-6` | `make timing-table` against `p4_timing` |
+| flow against sign-off timing | - | TNS 0 in every mode and corner; worst slacks 0.017 to 0.039 ns below sign-off's, and 0.291 ns below in `capture` at slow, where the flow reads one path 0.45 ns worse | `make timing-table` on `route-6` against `r6_full` |
 | burst | 12,000 cycles | 10,174 cycles (bench run `test=workload`) | `r6_full` (bench) |
 | scan | 8 chains | 10,181 flip-flops in 8 chains; every chain shifts at its full length | `own-scan-shift` on `route-6` |
 | testbench | every run passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four starts each | `r6_full` (bench, gatesim) |
@@ -150,4 +151,3 @@ Open:
 - The TMCC, AC and energy-dispersal tables of the model have not been checked against ARIB STD-B31, whose
   text is not at hand here.
 - Power and IR drop are static figures at the typical corner, from an activity without cell delays.
-- `make review` and `make timing-table` have not been run on `route-6`.
