@@ -149,7 +149,7 @@ parasitics; detailed routing and extraction have not been run.
 | `p4_timing` | `route-5` | the timing group | setup met, one hold endpoint, slew, capacitance, clock slew and port skew open | `runs/route-5.rst` |
 | `p5_full` | `route-5` | every check in every mode, from commit 67e0bd2 | see the README | `runs/route-5.rst`, `runs/ir-route5.rst`, `runs/route-5/` |
 | `r6final2` | `route-6` before the stream-out | slack, clocks, electrical, antenna, routing | every item passes; setup +0.623 ns, hold +0.097 ns | `runs/route-6.rst` |
-| `r6_full` | `route-6` | every check in every mode, with `--record`, from a clean checkout of commit 9f81a9b | SIGNOFF PASS, 29 checks pass; figures in `runs/signoff.csv` | `runs/route-6.rst`, `runs/ir-route6.rst` |
+| `r6_full` | `route-6` | every check in every mode, with `--record`, from a clean checkout of commit 9f81a9b | SIGNOFF PASS, 29 checks pass; figures in `runs/signoff.csv` | `runs/route-6.rst`, `runs/ir-route6.rst`, `runs/route-6/` |
 
 ## Pads
 
