@@ -33,6 +33,23 @@ the frequency interleaver are generated from the model into
 Where a table of the standard was not at hand, the model says so at that table
 and the table is marked as not checked against the standard.
 
+The text of the standard was not at hand for release 1.0, so none of the
+tables below has been checked against it. The bench checks only that the
+model and the RTL agree.
+
+===============================  ===============================================  ===========================================
+table                            source in the model                              status
+===============================  ===============================================  ===========================================
+TMCC and AC1 carriers, mode 3    segment 0 column as public receivers give it     not checked against the standard
+scattered and continual pilots   x^11 + x^9 + 1, segment 0 state computed         not checked against the standard's table
+                                 from the all-ones start of segment 11            of initial values
+energy dispersal                 x^15 + x^14 + 1 and its initial value            not checked against the standard
+TMCC synchronization words       0x35EE and 0xCA11, alternating by frame          not checked against the standard
+byte interleaver delay           12 branches of 17 bytes, 2,244 bytes in all      not checked against the standard
+time interleaver delay           I x (5q mod 96) symbols, with the adjustment     not checked against the standard; each
+                                 of 0, 109, 14 and 28 symbols for I = 0, 1, 2, 4  total is a whole number of 204-symbol frames
+===============================  ===============================================  ===========================================
+
 Signal at a glance
 ------------------
 
