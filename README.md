@@ -11,7 +11,7 @@ memory BIST mode serve production test.
 
 ![Routed chip](runs/route.png)
 
-The picture shows the routed chip of flow run `route-5`: the five time
+The picture shows the routed chip of flow run `route-6`: the five time
 deinterleaver macros along the north and south edges, the FFT, carrier store
 and estimator macros in the two inner rows, the logic between them, and the
 fuse keep-out in the south-west corner.
@@ -22,7 +22,7 @@ fuse keep-out in the south-west corner.
 |---|---|
 | `doc/spec.rst` | units, memories, burst schedule, clocks, resets, modes, pads, floorplan and power grid |
 | `doc/interface.rst` | ports, SPI frame, register map, TS timing and reset behaviour |
-| `doc/design_review.rst` | review findings R1 to R9 and C1 to C5 with their fixes and tests |
+| `doc/design_review.rst` | review findings R1 to R9 and C1 to C7 with their fixes and tests |
 | `doc/integration.rst` | pins and pad order, clocks, port timing, reset sequence, SPI and TS timing, test modes, peak power and grid figures, fuse keep-out |
 | `runs/README.md` | the flow runs that decided something, with their figures |
 
