@@ -163,9 +163,12 @@ route: droute
 	@$(STAGE) eco_electrical "$(BUILD_DIR)/6_2_fix.odb $(BUILD_DIR)/6_2_fix.spef" \
 	  "flow/scripts/eco_fix.tcl $(CONFIG) $(SDC) $(BUILD_DIR)/6_1_eco.odb" \
 	  env ECO_PART=electrical ECO_IN=6_1_eco ECO_OUT=6_2_fix $(OPENROAD) flow/scripts/eco_fix.tcl
-	@$(STAGE) eco_hold "$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef" \
+	@$(STAGE) eco_hold "$(BUILD_DIR)/6_3_hold.odb $(BUILD_DIR)/6_3_hold.v $(BUILD_DIR)/6_3_hold.spef" \
 	  "flow/scripts/eco_fix.tcl $(CONFIG) $(SDC) $(BUILD_DIR)/6_2_fix.odb" \
-	  env ECO_PART=hold ECO_IN=6_2_fix ECO_OUT=6_final $(OPENROAD) flow/scripts/eco_fix.tcl
+	  env ECO_PART=hold ECO_IN=6_2_fix ECO_OUT=6_3_hold $(OPENROAD) flow/scripts/eco_fix.tcl
+	@$(STAGE) eco_antenna "$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef" \
+	  "flow/scripts/eco_antenna.tcl $(CONFIG) $(BUILD_DIR)/6_3_hold.odb" \
+	  $(OPENROAD) flow/scripts/eco_antenna.tcl
 	@$(STAGE) route_image "$(BUILD_DIR)/reports/route.png" \
 	  "flow/scripts/image.tcl $(BUILD_DIR)/6_final.odb" \
 	  env QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BUILD_DIR)/6_final.odb IMAGE_OUT=$(BUILD_DIR)/reports/route.png \

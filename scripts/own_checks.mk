@@ -145,6 +145,30 @@ pad-table:
 
 # ---- End of pad ring ----
 
+# ---- Antennas in the GDS ----
+
+ANTENNA_GDS ?= $(OWN_BUILD)/6_final.gds
+ANTENNA_CASES := $(CHECK_CASES)/antenna
+
+.PHONY: own-antenna
+
+# The kit's antenna deck with diode credit per layer on the final GDS (about
+# an hour), then the report reader on the cases: a clean report passes, and
+# a marker, a report without rules and a cut-off report must fail.
+own-antenna:
+	@mkdir -p $(OWN_CHECKS)/antenna; status=0; \
+	$(call own_run,own-antenna,$(OWN_CHECKS)/antenna_check.log,\
+	  bash scripts/antenna_check.sh $(ANTENNA_GDS) minke_chip $(OWN_CHECKS)/antenna) || status=1; \
+	if python3 scripts/antenna_report.py $(ANTENNA_CASES)/clean.lyrdb > $(OWN_CHECKS)/antenna/clean.log 2>&1; \
+	then echo "case clean: $$(tail -n 1 $(OWN_CHECKS)/antenna/clean.log)"; \
+	else echo "case clean: the reader failed on a clean report"; status=1; fi; \
+	for case in one_marker no_rules truncated; do \
+	  $(call own_case,own-antenna,$$case,$(OWN_CHECKS)/antenna/$$case.log,python3 scripts/antenna_report.py $(ANTENNA_CASES)/$$case.lyrdb); \
+	done; \
+	exit $$status
+
+# ---- End of antennas in the GDS ----
+
 # ---- Hand-off views ----
 
 VIEWS_DIR ?= $(OWN_BUILD)/views
@@ -182,7 +206,7 @@ views-check:
 # Every check runs, so that one failure does not hide another
 own-checks:
 	@status=0; failed=""; \
-	for target in own-four-state own-utilization own-clock-skew own-current-density pad-table views-check own-scan-shift own-bist-gatesim; do \
+	for target in own-four-state own-utilization own-clock-skew own-current-density pad-table views-check own-scan-shift own-bist-gatesim own-antenna; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \

@@ -1,0 +1,146 @@
+# Antenna diodes beside macro inputs
+
+source [file join [file dirname [info script]] .. config.tcl]
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
+
+read_db $build/6_3_hold.odb
+define_corners fast
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach macro $macros {
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+set_flow_rc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${clock_min_layer}-${clock_max_layer}
+
+# Macro inputs that need a diode at the pin
+# The SRAM abstracts carry no antenna gate area, so the router's antenna
+# check cannot see the gates inside a macro. The kit's antenna deck, with
+# credit only for a diode joined below the layer being judged
+# (make own-antenna), found one such gate on route-6. A_BIST_ADDR[6] of
+# ce_ram0 reached its driver only through Metal5, and a gate behind it in the
+# macro saw a cumulative ratio of 244 against 200 from Metal3 up.
+set diode_pins {
+  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[6]
+}
+
+# Record where every cell stands
+foreach inst [$block getInsts] {
+  set location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Place a diode just outside the macro edge that holds the pin
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set count 0
+foreach {inst_name pin_name} $diode_pins {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_antenna: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_antenna: no connected pin $pin_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {[$pin_box xCenter] - [$diode_master getWidth] / 2}]
+  set gap [expr {round(2 * $row_height * $dbu)}]
+  if {[$pin_box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yCenter]} {
+    set y [expr {[$macro_box yMin] - $gap}]
+  } else {
+    set y [expr {[$macro_box yMax] + $gap / 2}]
+  }
+  incr count
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$count]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco_antenna: diode $count on [$net getName] at $inst_name/$pin_name"
+}
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists location($name)] && $location($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_antenna: [llength $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $reports/eco_antenna_congestion.rpt
+detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna_antennas.txt
+
+# Check that each diode stands near its pin
+set number 0
+foreach {inst_name pin_name} $diode_pins {
+  incr number
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set diode [$block findInst eco_antenna_diode_$number]
+  set pin_box [$iterm getBBox]
+  set diode_box [$diode getBBox]
+  set distance [expr {(abs([$pin_box xCenter] - [$diode_box xCenter]) + abs([$pin_box yCenter] - [$diode_box yCenter])) / double($dbu)}]
+  if {$distance > 30.0} {
+    error "eco_antenna: diode $number stands $distance um from $inst_name/$pin_name"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire eq "NULL"} {
+    error "eco_antenna: [[$iterm getNet] getName] has no wires"
+  }
+  puts [format "eco_antenna: diode %d %.1f um from %s/%s" $number $distance $inst_name $pin_name]
+}
+
+# Stop on a core net that is left without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set core 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isCore] && ![$master isBlock]} {
+      set core 0
+    }
+  }
+  if {$core} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_antenna: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Save the chip ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+puts "eco_antenna: $count diodes added"
