@@ -101,7 +101,7 @@ foreach {inst_name pin_name} $diode_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set diode [$block findInst eco_antenna_diode_$number]
   set pin_box [$iterm getBBox]
-  set diode_box [$diode getBBox]
+  set diode_box [[$diode findITerm A] getBBox]
   set distance [expr {(abs([$pin_box xCenter] - [$diode_box xCenter]) + abs([$pin_box yCenter] - [$diode_box yCenter])) / double($dbu)}]
   if {$distance > 30.0} {
     error "eco_antenna: diode $number stands $distance um from $inst_name/$pin_name"
