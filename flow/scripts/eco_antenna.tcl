@@ -17,8 +17,9 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${clock_min_layer}-${clock_max_layer}
 
 # Macro inputs that need a diode at the pin
-# The SRAM abstracts carry no antenna gate area, so the router's antenna
-# check cannot see the gates inside a macro. The kit's antenna deck, with
+# The SRAM's LEF gives an input's gate area and the macro's own Metal2 on it,
+# but not the macro's own Metal3, so the router's antenna check passes a pin
+# whose driver joins it only above Metal3. The kit's antenna deck, with
 # credit only for a diode joined below the layer being judged
 # (make own-antenna), found one such gate on route-6. A_BIST_ADDR[6] of
 # ce_ram0 reached its driver only through Metal5, and a gate behind it in the
