@@ -17,15 +17,15 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${clock_min_layer}-${clock_max_layer}
 
 # Macro inputs that need a diode at the pin
-# The SRAM's LEF gives an input's gate area and the macro's own Metal2 on it,
-# but not the macro's own Metal3, so the router's antenna check passes a pin
-# whose driver joins it only above Metal3. The kit's antenna deck, with
+# The router's antenna check, like the kit's deck, credits the driver's
+# diffusion to the whole net, whatever metal joins it. The kit's deck with
 # credit only for a diode joined below the layer being judged
-# (make own-antenna), found one such gate on route-6. A_BIST_ADDR[6] of
-# ce_ram0 reached its driver only through Metal5, and a gate behind it in the
-# macro saw a cumulative ratio of 244 against 200 from Metal3 up.
+# (make own-antenna) found one gate at risk on route-6, behind A_ADDR[7] of
+# ce_ram0. The router had laid 180 um of Metal3 from the pin to a Metal4 drop
+# towards the driver, so the gate saw a cumulative ratio of 244 against 200
+# before Metal4 joined the driver.
 set diode_pins {
-  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[6]
+  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
 }
 
 # Record where every cell stands
