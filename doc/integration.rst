@@ -8,10 +8,11 @@ sample port on the west edge, the transport stream on the east edge, the host
 SPI, the clock and the reset on the north edge, and the test and AGC pins on
 the south edge.
 
-The signed-off chip is flow run ``route-6``, the RTL with the TMCC turn,
-whose full sign-off run ``r6_full`` passes every check in every mode. The
-figures below come from that run and from the project's own checks on the
-same database. The run records route-6 and ir-route6 hold the reports.
+Release 1.0 is flow run ``route-8``: the RTL with the TMCC turn, laid out as
+``route-6`` with one antenna diode at an SRAM input. Its release sign-off run
+``r8_release`` passes every check in every mode. The figures below come from
+that run and from the project's own checks on the same database. The run
+records route-6, ir-route6 and route-8 hold the reports.
 
 Pins
 ----
@@ -117,7 +118,7 @@ Note two gaps in what timing covered:
 - A mode 0 host changes ``spi_mosi`` at the falling edge, 50 ns after the
   rising edge at 10 MHz plus its own delay, later than the 45 ns timed.
 
-In ``r6_full`` on ``route-6`` the sign-off check of these budgets and
+In ``r8_release`` on ``route-8`` the sign-off check of these budgets and
 derates passed 40 of 40 items in every mode, and no port missed setup or hold
 in any mode.
 
@@ -173,7 +174,7 @@ rises. A frame whose ``spi_cs_n`` falls at or after the rise of ``rst_n`` is
 accepted, so it can be the first frame after reset. Edges that coincide at the
 pins may be taken in either order. Bench run ``test=reset_pin`` covers this
 rule on the RTL, and the memory BIST gate simulation on the final netlist of
-``route-6`` reads ``VERSION`` in the frame that starts as ``rst_n`` rises.
+``route-8`` reads ``VERSION`` in the frame that starts as ``rst_n`` rises.
 
 SPI
 ---
@@ -234,10 +235,10 @@ Scan chains
 Every flip-flop is on one of eight chains except the first stages of the
 synchronizers. Chain k runs from ``adc_i[k]`` to ``scan_out[k]``, and every
 flip-flop adds one shift cycle. The lengths depend on the netlist. In
-``route-6`` the chains hold 10,181 flip-flops and two lockup latches.
+``route-8`` the chains hold 10,181 flip-flops and two lockup latches.
 
 =======  ==============  ==================  ==========================
-chains   scan in         scan out            flip-flops in ``route-6``
+chains   scan in         scan out            flip-flops in ``route-8``
 =======  ==============  ==================  ==========================
 0 to 4   ``adc_i[k]``    ``scan_out[k]``     1,273 each
 5 to 7   ``adc_i[k]``    ``scan_out[k]``     1,272 each
@@ -296,7 +297,7 @@ Test results
 ~~~~~~~~~~~~
 
 ======================  =======================================================================================
-item                    result on ``route-6`` (``r6_full``, own checks)
+item                    result on ``route-8`` (``r8_release``, own checks)
 ======================  =======================================================================================
 hold, shift, capture    met at every corner, worst +0.097 ns at the fast corner
 output setup, shift     met
@@ -311,9 +312,9 @@ Power
 The peak power is 41.47 mW at the typical corner (1.20 V, 25 C), averaged
 over the workload's worst burst window of 115.7 us with the FFT, the
 estimator and the decoders running, and each rail carries 33.83 mA. It comes
-from sign-off run ``r6_full`` on ``route-6`` with the activity of bench run
-``test=workload +adc_real``, as the run record ir-route6 gives it with the
-figures below.
+from sign-off run ``r8_release`` on ``route-8`` with the activity of bench
+run ``test=workload +adc_real``. The run records ir-route6 and route-8 give
+the maps and the figures below.
 
 The grid is a core ring and a mesh of 10 um straps at a 100 um pitch on
 TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal1 rails below and

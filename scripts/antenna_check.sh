@@ -3,8 +3,8 @@
 # The kit's antenna deck gives a net diode credit once any diode joins it, at
 # any metal. This check runs a build copy of the deck in which a diode counts
 # only where the layers up to the one being judged join it, as the charge of
-# each etch step sees it. The SRAM abstracts carry no antenna gate area, so
-# neither the router nor sign-off sees the gates inside a macro.
+# each etch step sees it. The router's check, by the technology LEF, also
+# allows a net with diffusion a far higher ratio, whatever metal joins it.
 set -euo pipefail
 
 gds=$1

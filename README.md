@@ -11,7 +11,7 @@ memory BIST mode serve production test.
 
 ![Routed chip](runs/route.png)
 
-The picture shows the routed chip of flow run `route-6`: the five time
+The picture shows the routed chip of flow run `route-8`, release 1.0: the five time
 deinterleaver macros along the north and south edges, the FFT, carrier store
 and estimator macros in the two inner rows, the logic between them, and the
 fuse keep-out in the south-west corner.
@@ -59,13 +59,14 @@ copy in `tests/cases/flow/`, and `make check-gds-cases` shows the stream-out's
 keep-out check failing on a strap drawn into the fuse keep-out.
 
 The back end runs by `make cts`, `make grt` and `make route`, which ends with
-three ECO stages on the routed chip. The first splits clock buffers over the
-kit's fanout limit and mends hold in mode `func`. The other two time the chip
+four ECO stages on the routed chip. The first splits clock buffers over the
+kit's fanout limit and mends hold in mode `func`. The next two time the chip
 with its extracted parasitics. One buffers SRAM outputs that drive more than
 50 fF, repairs slew and capacitance, and brings early port registers of mode
-`capture` towards the mean clock arrival. The last mends hold in modes
+`capture` towards the mean clock arrival. The other mends hold in modes
 `shift`, `capture` and `func` with the fast corner alone loaded, as sign-off
-times it. `make gds`
+times it. The last, `eco_antenna`, puts a diode beside each listed macro input
+that the antenna check with diode credit per layer flags. `make gds`
 streams the chip with the kit's seal ring and density fill, and `make views`
 writes the hand-off views into `build/minke/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners (each from an
@@ -82,7 +83,9 @@ project's own scripts (`make own-checks`): the four-state reset simulation,
 utilization of the core less the keep-out, clock skew with the macro clock
 offsets, current density and pad currents on the supply grid, the scan shift
 simulation through the eight chains, memory BIST of the 14 macros on the final
-netlist and the pad table against the pad rules of the requirements.
+netlist, the pad table against the pad rules of the requirements, and the
+kit's antenna deck on the GDS with diode credit only where the layers up to
+the one judged join the diode (`make own-antenna`, about an hour).
 `make timing-table` times every mode at slow, typical and fast with the flow's
 own parasitics and sets the result against a sign-off run's figures. Each own script also runs its bad-input cases in `tests/cases/` and
 fails if one of them passes. The full run takes several hours and is not part
@@ -90,44 +93,70 @@ of CI. `signoff/pending` lists what stays open.
 
 ## Targets and results
 
-Figures of the routed chip come from flow run `route-6` (the RTL with the
-TMCC turn) and its full sign-off run `r6_full` in every mode, made from a
-clean checkout of commit 9f81a9b with `--record` (verdict SIGNOFF PASS: 29
-checks pass, and `runs/signoff.csv` holds its figures), unless a row names
-another run. `runs/README.md` holds the run table and the records.
+Figures of the released chip come from flow run `route-8` (the RTL with the
+TMCC turn, laid out as `route-6` with one antenna diode at an SRAM input) and
+its release sign-off run `r8_release`, made with `--release` from a clean
+checkout of commit e625adb, unless a row names another run. The release run
+compares its main figures with `runs/signoff.csv`, which run `r6_full` wrote
+on `route-6` with `--record` (the command does not take `--release` and
+`--record` together). `runs/README.md` holds the run table and the records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner, worst +0.623 ns | `r6_full` (slack) |
-| hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.097 ns | `r6_full` (slack) |
-| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | `r6_full` (slack) |
-| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode | `r6_full` (sdc) |
-| slew, capacitance, fanout | Liberty's and the SDC's | 37 of 37 items pass | `r6_full` (electrical) |
-| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 32 of 32 items pass | `r6_full` (clocks) |
-| cells | 33,000 planned, 66,000 ceiling | 84,109 after synthesis, 72,695 without synthesis buffers, `CMAC_COUNT` = 2 | `route-6` |
-| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um (13,674,612 um2), core 2977.92 x 2974.86 um | `r6_full` (goals), `pad-table` |
-| core utilization | 52% starting, then the outline is held | 53.11% of the core less the keep-out, as the specification states for the frozen netlist | `own-utilization` on `route-6` |
-| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations in 2,614 s, no overflow, no open, no antenna violation | `route-6`, `r6_full` (routing, antenna) |
-| density | the kit's density deck | passes on the routed chip | `make gds` on `route-6` |
-| DRC and LVS | clean | DRC: 0 violations in the main and extra decks of the kit (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, are noted and not counted); LVS: 29 of 29 items pass | `r6_full` |
-| flow against sign-off timing | - | TNS 0 in every mode and corner; worst slacks 0.017 to 0.039 ns below sign-off's, and 0.291 ns below in `capture` at slow, where the flow reads one path 0.45 ns worse | `make timing-table` on `route-6` against `r6_full` |
-| burst | 12,000 cycles | 10,174 cycles (bench run `test=workload`) | `r6_full` (bench) |
-| scan | 8 chains | 10,181 flip-flops in 8 chains; every chain shifts at its full length | `own-scan-shift` on `route-6` |
-| testbench | every run passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four starts each | `r6_full` (bench, gatesim) |
-| memory BIST | passes on the final netlist | 14 of 14 macros pass (`BIST_PASS` 0x3FFF) | `own-bist-gatesim` on `route-6` |
-| coverage | 90% lines and branches | 97.5% lines, 97.0% branches | `r6_full` (coverage) |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 | `r6_full` (mutants) |
-| macro clock offset (R8) | 0.7 to 0.9 ns | 4 of 32 macro clock pins outside (`ce_ram0` 0.589 and 0.680 ns, `ce_ram1` 1.053 ns) | `own-clock-skew` on `route-6` with its SPEF |
-| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | power 41.47 mW; VDD 0.278% and VSS 0.232% at the solver's 40.6 mW (at most 0.35% at 1.25 times); current density at most 39.3% of the DC limit at 1.25 times, on Metal1 cell rails | `r6_full` (power, ir), `own-current-density`, `runs/ir-route6.rst` |
-| pads | 69, sides and supply pairs of the requirements | every rule passes | `pad-table` on `route-6` |
-| hand-off views | read back against the netlist | GDS, LEF, Liberty and SPEF at three corners, netlist and four SDCs pass `views-check` | `make views` on `route-6` |
+| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner, worst +0.623 ns | `r8_release` (slack) |
+| hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.097 ns | `r8_release` (slack) |
+| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | `r8_release` (slack) |
+| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode | `r8_release` (sdc) |
+| slew, capacitance, fanout | Liberty's and the SDC's | 37 of 37 items pass | `r8_release` (electrical) |
+| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 32 of 32 items pass | `r8_release` (clocks) |
+| cells | 33,000 planned, 66,000 ceiling | 84,109 after synthesis, 72,695 without synthesis buffers, `CMAC_COUNT` = 2 | `route-6` (synthesis) |
+| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um (13,674,612 um2), core 2977.92 x 2974.86 um | `r8_release` (goals), `pad-table` |
+| core utilization | 52% starting, then the outline is held | 53.11% of the core less the keep-out, as the specification states for the frozen netlist | `own-utilization` on `route-8` |
+| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations in 2,614 s, no overflow, no open, no antenna violation | `route-6`, `r8_release` (routing, antenna) |
+| antennas with diode credit per layer | the kit's ratio of 200 | no marker on `route-8`; on `route-6` one gate inside `ce_ram0` behind `A_ADDR[7]` had 243.8, mended by a diode (`runs/route-8.rst`) | `own-antenna` on `route-6` and `route-8` |
+| density | the kit's density deck | passes on the routed chip | the stream-out of `route-8` |
+| DRC and LVS | clean | DRC: 0 violations in the kit's main deck; the release run leaves out the extra decks at this size, and `r6_full` ran them on `route-6` with 0 violations (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, noted and not counted); LVS: 29 of 29 items pass | `r8_release`, `r6_full` (drc) |
+| flow against sign-off timing | - | TNS 0 in every mode and corner; worst slacks 0.017 to 0.039 ns below sign-off's, and 0.291 ns below in `capture` at slow, where the flow reads one path 0.45 ns worse | `timing-table` recipe on `route-8` against `r8_release` |
+| burst | 12,000 cycles | 10,174 cycles (bench run `test=workload`) | `r8_release` (bench) |
+| scan | 8 chains | 10,181 flip-flops in 8 chains; every chain shifts at its full length | `own-scan-shift` on `route-8` |
+| testbench | every run passes | 12 of 12 runs on the RTL, and on the synthesized and final netlists from four starts each | `r8_release` (bench, gatesim) |
+| memory BIST | passes on the final netlist | 14 of 14 macros pass (`BIST_PASS` 0x3FFF) | `own-bist-gatesim` on `route-8` |
+| coverage | 90% lines and branches | 97.5% lines, 97.0% branches | `r8_release` (coverage) |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 | `r8_release` (mutants) |
+| macro clock offset (R8) | 0.7 to 0.9 ns | 4 of 32 macro clock pins outside (`ce_ram0` 0.589 and 0.680 ns, `ce_ram1` 1.053 ns) | `own-clock-skew` on `route-8` with its SPEF |
+| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | power 41.47 mW; VDD 0.278% and VSS 0.232% at the solver's 40.6 mW (at most 0.35% at 1.25 times); current density at most 39.3% of the DC limit at 1.25 times, on Metal1 cell rails | `r8_release` (power, ir), `own-current-density`, `runs/ir-route6.rst` |
+| pads | 69, sides and supply pairs of the requirements | every rule passes | `pad-table` on `route-8` |
+| hand-off views | read back against the netlist | GDS, LEF, Liberty and SPEF at three corners, netlist and four SDCs pass `views-check` | `views` recipe on `route-8` |
+
+## Release 1.0
+
+Release 1.0 of `minke_chip` is commit e625adb and the chip of flow run
+`route-8`. `signoff run signoff/minke.toml --release` on a clean checkout of
+that commit (run `r8_release`) reads SIGNOFF PASS: 30 checks pass, the record check among them (21 of 21 figures). Its figures lie within 2% of
+the record that run `r6_full` wrote on `route-6`, and the README's targets
+table comes from it. Later commits change only documents and run records.
+
+The sign-off command passes, but one of the project's own scripts does not:
+the R8 clock-skew check misses 4 of 32 macro clock pins (`signoff/pending`).
+By the requirements the chip is therefore not signed off. R8 has been missed
+by the tree stages of `cts-2`, `cts-3`, `route-5` and `route-6`, so it stays
+listed with its best figure and cause, and the release goes on from this,
+the best routed database.
+
+`route-8` was made in a copy of `route-6`'s build folder, with the commands
+of the `eco_antenna`, stream-out and `views` recipes run one by one, because
+the stage runner's checksums name the build folder. `make gds views` on a
+clean checkout runs the same commands from synthesis on.
 
 ## Closed and open
 
 Closed:
 
-- `minke_chip` signs off: run `r6_full` reads SIGNOFF PASS in every mode and corner, with DRC and LVS
-  clean, on the chip that make rebuilds from this repository (`route-6`).
+- The sign-off command passes for release: run `r8_release` reads SIGNOFF PASS in every mode and corner,
+  with DRC and LVS clean, on `route-8`. Every own script passes except the R8 clock-skew check.
+- Hand-off views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of four modes) with a
+  read-back check, the pad table and picture, timing, IR and current-density records, and the integration
+  notes (`doc/integration.rst`).
 - Full RTL of every unit with all 14 macros at their kit sizes, and the 69-pad ring in `minke_chip`. The RTL
   is frozen again after the last batch of changes, the TMCC turn of review finding C6 among them (see the
   specification's RTL freeze section).
@@ -137,17 +166,18 @@ Closed:
 - The clock tree is designed from the floorplan (`runs/cts-3.rst`), and the ECO stages work on extracted
   parasitics with each corner timed as sign-off times it (`runs/route-6.rst`).
 
-Open:
+Open, and released with these misses:
 
-- Release 1.0 is not made. A release run compares its figures with the record, which `r6_full` wrote, so a
-  `--release` run on a clean checkout is the next step; it has not been run.
 - R8: 4 of 32 macro clock pins lie outside 0.7 to 0.9 ns ahead of their registers (`signoff/pending`), on
-  the two estimator macros, whose pin-edge registers are shared. Sign-off meets setup and hold at every
-  macro pin.
+  the two estimator macros, whose pin-edge registers are shared, so the tree stage's delay cells for one
+  move the other. The window is the plan's way to meet hold
+  at the macro inputs without thousands of delay cells, and sign-off meets setup and hold at every macro
+  pin (`make review`: at least +0.154 ns at slow and +0.080 ns at fast on the macro inputs).
 - Mutants 3, 7, 21 and 23 survive (26 of 30 are caught, over the 85% needed). Mutant 21 (the estimator's
   clock-gate enable held on) changes no port. Mutants 3 (`u_tdi.length_next` not reset), 7 (a far trial bin
   of the offset search) and 23 (one bit of a Viterbi branch difference) have no short case that shows them.
-- The bench runs take about 155 s in all, over the 40 s that keeps gate simulation and mutants quick.
-- The TMCC, AC and energy-dispersal tables of the model have not been checked against ARIB STD-B31, whose
-  text is not at hand here.
+- The bench runs take about 150 s in all, over the 40 s that keeps gate simulation and mutants quick.
+- The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
+  words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
+  not at hand here (specification, Standard and its tables).
 - Power and IR drop are static figures at the typical corner, from an activity without cell delays.

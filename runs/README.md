@@ -22,6 +22,8 @@ the run. Runs use 8 OpenROAD threads.
 | `cts-3` | designed clock tree on the RTL of the second freeze; flow parasitics as sign-off's | 82,855 | +0.436 ns after repair | 0 | register latency 1.86 to 3.93 ns, 13 levels, 1,026 hold buffers; see `runs/cts-3.rst` |
 | `route-5` | the chip of the second freeze: falling-edge flip-flops first in their chains, held outline, test-mode hold in the tree and global route stages, pilot rotator inputs registered | 82,855 | +0.346 ns after the func ECO | 0 | 0 router violations in 2,955 s; see `runs/route-5.rst` |
 | `route-6` | RTL with the TMCC turn (C6); register delay cells of at most four loads; ECO stages on extracted parasitics for electrical repair, port skew and hold at both corners | 84,109 | +0.640 ns placed, +1.191 ns after the electrical ECO | 0 | 0 router violations in 2,614 s; sign-off passes slack, clocks and electrical (`r6final2`); see `runs/route-6.rst` |
+| `route-7` | `route-6` with the stage `eco_antenna`: a diode beside `ce_ram0/A_BIST_ADDR[6]` (25fe44f) | 84,109 | | 0 | sign-off run `r7_release` passes; the `own-antenna` marker stays, the gate being behind another pin; see `runs/route-8.rst` |
+| `route-8` | the diode beside `ce_ram0/A_ADDR[7]` instead (e625adb) | 84,109 | | 0 | no `own-antenna` marker; release sign-off run `r8_release` passes; release 1.0; see `runs/route-8.rst` |
 
 ## place-1: scan data pins in the functional modes
 
@@ -150,6 +152,9 @@ parasitics; detailed routing and extraction have not been run.
 | `p5_full` | `route-5` | every check in every mode, from commit 67e0bd2 | see the README | `runs/route-5.rst`, `runs/ir-route5.rst`, `runs/route-5/` |
 | `r6final2` | `route-6` before the stream-out | slack, clocks, electrical, antenna, routing | every item passes; setup +0.623 ns, hold +0.097 ns | `runs/route-6.rst` |
 | `r6_full` | `route-6` | every check in every mode, with `--record`, from a clean checkout of commit 9f81a9b | SIGNOFF PASS, 29 checks pass; figures in `runs/signoff.csv` | `runs/route-6.rst`, `runs/ir-route6.rst`, `runs/route-6/` |
+| `r6_release` | `route-6` | `--release`, from a clean checkout of commit ccafc6f | SIGNOFF PASS, 30 checks pass, the record check 21 of 21 | `runs/route-6.rst` |
+| `r7_release` | `route-7` | `--release`, from a clean checkout of commit 25fe44f | SIGNOFF PASS, 30 checks pass, every figure equal to `r6_release`'s within 0.01% | `runs/route-8.rst` |
+| `r8_release` | `route-8` | `--release`, from a clean checkout of commit e625adb | SIGNOFF PASS, 30 checks pass, the record check 21 of 21; release 1.0 | `runs/route-8.rst`, `runs/route-8/` |
 
 ## Pads
 
@@ -158,8 +163,8 @@ against the pad ring of the specification: a square die, the sample port on
 the west side, TS on the east, SPI, clock and reset on the north, test and
 AGC on the south, and six VDD and six VSS pads in neighbouring pairs, two
 north, two east, one south and one west. You can point it at another database
-with `PAD_DB`. On the `6_final.odb` of `route-4` every line passed, and the
-table and picture are kept in `runs/pads/pads.txt` and
+with `PAD_DB`. On the `6_final.odb` of `route-4` and of `route-8` (release 1.0) every line passed, and the
+table and picture of `route-8` are kept in `runs/pads/pads.txt` and
 `runs/pads/pad_ring.png` (drawn by `scripts/pad_ring.py` from the table):
 
 | side | pads | signal pads | core supply pairs | I/O supply pads |
