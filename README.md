@@ -134,7 +134,8 @@ Release 1.0 of `minke_chip` is commit e625adb and the chip of flow run
 `route-8`. `signoff run signoff/minke.toml --release` on a clean checkout of
 that commit (run `r8_release`) reads SIGNOFF PASS: 30 checks pass, the record check among them (21 of 21 figures). Its figures lie within 2% of
 the record that run `r6_full` wrote on `route-6`, and the README's targets
-table comes from it. Later commits change only documents and run records.
+table comes from it. Later commits change only documents, run records, the
+pending list and a comment of `scripts/antenna_check.sh`.
 
 The sign-off command passes, but one of the project's own scripts does not:
 the R8 clock-skew check misses 4 of 32 macro clock pins (`signoff/pending`).
