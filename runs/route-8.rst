@@ -16,9 +16,10 @@ ratio of 3,200 or more by the technology LEF. A gate is at risk, though, while t
 lower metals are etched and before the metal that reaches the diffusion
 exists. The project's check ``make own-antenna`` runs the deck in a build
 copy that counts a diode only where the layers up to the one being judged
-join it. On the GDS of ``route-6`` (the chip of sign-off runs ``r6_full``
-and ``r6_release``) it found one gate, at (2385.93, 2288.03 to 2290.61) inside
-``ce_ram0``:
+join it. The same deck copy, run by hand on the GDS of ``route-6`` (the chip
+of sign-off runs ``r6_full`` and ``r6_release``) in 3,787 s and read by the
+check's report reader, found one gate, at (2385.93, 2288.03 to 2290.61)
+inside ``ce_ram0``:
 
 .. code-block:: text
 
