@@ -130,9 +130,15 @@ timing-table: route
 	  --signoff $(TABLE_RUN)/report.json --out $(BUILD_DIR)/reports/timing_agreement.txt || status=1; \
 	exit $$status
 
+# Python packages of the IR maps and the pad-ring picture
+.PHONY: setup
+setup:
+	python3 -m pip install --quiet -r requirements.txt
+	python3 -c 'import numpy, matplotlib; print("setup: numpy", numpy.__version__, "matplotlib", matplotlib.__version__)'
+
 # Full sign-off run on the routed chip, then the project's own scripts
 # Both parts run and report even after a failure of the first.
-signoff: gds views review
+signoff: setup gds views review
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

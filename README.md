@@ -29,9 +29,22 @@ fuse keep-out in the south-west corner.
 ## Tools
 
 The project needs these tools on the path: `signoff` (the project's sign-off
-command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`, `klayout`, `python3` (with numpy and matplotlib for the IR maps of `scripts/ir_map.py`) and
-the IHP SG13G2 kit under `$PDK_ROOT`. `.ci/run` installs the Debian packages
-that it can and stops if one of the EDA tools is missing.
+command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`,
+`klayout`, `python3` and the IHP SG13G2 kit under `$PDK_ROOT`. `.ci/run`
+installs the Debian packages that it can and stops if one of the EDA tools is
+missing.
+
+Beyond CI, `make signoff` needs the Python packages of `requirements.txt`
+(numpy and matplotlib), which draw the IR maps (`scripts/ir_map.py`) and the
+pad-ring picture of `make pad-table` (`scripts/pad_ring.py`). Install them
+once with:
+
+```
+make setup
+```
+
+`make signoff` runs the same step first, so a new build folder needs nothing
+else.
 
 ## Test command
 
