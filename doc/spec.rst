@@ -135,6 +135,12 @@ wrapper                     contents
 An SRAM wrapper ties ``A_DLY`` (and ``B_DLY``) to 1 and registers every
 ``A_DOUT`` bit in a flip-flop placed at the macro's pin edge. Its read data is
 therefore valid two cycles after the cycle in which the request was presented.
+The pin-edge registers of a port are clocked through the wrapper's own clock
+gate only in the cycle after a read of that port, which changes nothing at the
+wrapper's ports because the macro's output holds between reads. The read and
+write enables (``A_REN``, ``A_WEN`` and their BIST pair) are held low while the
+port is not selected, because the kit's Liberty charges the clock pin for a
+high enable even then.
 The wrapper's BIST port (``bist_*``) goes to the macro's ``A_BIST_*`` pins.
 The macro's BIST clock is the same ``clk`` branch as its functional clock.
 
@@ -412,7 +418,8 @@ Control and status
 ~~~~~~~~~~~~~~~~~~
 
 Every unit has ``clk`` and ``rst_n``, and every unit with a clock gate has
-``scan_en``, which it passes to the test enable of each of its own clock gates.
+``scan_en``, which it passes to the test enable of each of its own clock gates
+and to its SRAM wrappers and BIST collars, whose clock gates take it too.
 A unit gates the clock of its own datapath while it is idle. The resets are
 wired as follows:
 
@@ -476,9 +483,10 @@ Each macro has an ``mbist_collar`` beside its wrapper, in the unit that owns
 the macro. The collar runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0) over the whole array, first with the solid background and
 then with the checkerboard (bits alternating, inverted on odd addresses), and
-compares every read word. A two-port macro is written through port A and runs
-both backgrounds again with its reads through port B. A run takes 10 cycles a
-word for each background and port:
+compares every read word. Its clock is gated off outside a run, from the start
+strobe to two cycles after the last step. A two-port macro is written through
+port A and runs both backgrounds again with its reads through port B. A run
+takes 10 cycles a word for each background and port:
 
 =============================================  =============
 macro                                          cycles a run
@@ -503,6 +511,7 @@ The collar's ports:
 port                                 dir    function
 ===================================  =====  ==================================================
 ``clk``, ``rst_n``                   in     core clock and the system reset ``rst_sys_n``
+``scan_en``                          in     test enable of the collar's clock gate
 ``start``                            in     one-cycle start strobe from the sequencer, which
                                             clears ``done`` and ``fail``
 ``done``                             out    run finished, held until the next start
@@ -909,3 +918,23 @@ of cell area. ``chan_est`` grows from 29,557 to 37,649 cells, and the TMCC
 turn adds 1,063 cells to ``pilot_ctl``. The floorplan holds the outline
 above, so the cells and macros fill 53.1% of the core (2977.92 x 2974.86 um)
 less the keep-out instead of 52%.
+
+A batch for power followed, from the register activity of the workload's burst
+window (bench run ``test=workload +adc_real``, the table in the run record
+gating). It changes no function at any port:
+
+========================================  ==========================================================
+change                                    reason
+========================================  ==========================================================
+Pin-edge registers clocked only in the    the 672 registers of the 14 macros are on the free clock
+cycle after a read (SRAM wrappers)        and held their value on 80 to 100% of the window's edges
+Read and write enables held low while     the kit's Liberty gives an idle clock pin 0.30 to 0.56 pJ
+a port is not selected (SRAM wrappers)    a cycle while its read enable is high, 1.18 mW in all
+BIST collars gated outside a run          417 registers on the free clock, idle in functional mode
+(``mbist_collar``)
+========================================  ==========================================================
+
+It adds 16 flip-flops and 30 clock gates, and the wrappers and collars take
+``scan_en``. The cell counts above are from before it. The pin-edge registers
+now sit behind a clock gate, so the clock tree stage sets the macros' clock
+offset against the gate's branch.

@@ -218,6 +218,7 @@ module bdi (
 
   sram_1p_1024x16 bdi_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (ram_req),
     .we         (write_pending),
     .addr       (ram_addr),
@@ -238,6 +239,7 @@ module bdi (
     .TWO_PORT  (0)
   ) u_bdi_ram_bist (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_bdi_ram),
     .done        (bist_done_bdi_ram),

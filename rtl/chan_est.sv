@@ -418,6 +418,7 @@ module chan_est #(
 
   sram_2p_1024x32 cs_ram0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_req        (store_a_req && !store_a_addr[10]),
     .a_we         (store_a_we),
     .a_addr       (store_a_addr[9:0]),
@@ -445,6 +446,7 @@ module chan_est #(
 
   mbist_collar #(.ADDR_BITS(10), .DATA_BITS(32), .TWO_PORT(1)) u_collar_cs_ram0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_cs_ram0),
     .done        (bist_done_cs_ram0),
@@ -470,6 +472,7 @@ module chan_est #(
 
   sram_2p_1024x32 cs_ram1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .a_req        (store_a_req && store_a_addr[10]),
     .a_we         (store_a_we),
     .a_addr       (store_a_addr[9:0]),
@@ -497,6 +500,7 @@ module chan_est #(
 
   mbist_collar #(.ADDR_BITS(10), .DATA_BITS(32), .TWO_PORT(1)) u_collar_cs_ram1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_cs_ram1),
     .done        (bist_done_cs_ram1),
@@ -520,6 +524,7 @@ module chan_est #(
 
   sram_1p_512x32 ce_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (estimate0_req),
     .we         (estimate0_we),
     .addr       (estimate0_addr),
@@ -536,6 +541,7 @@ module chan_est #(
 
   mbist_collar #(.ADDR_BITS(9), .DATA_BITS(32), .TWO_PORT(0)) u_collar_ce_ram0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_ce_ram0),
     .done        (bist_done_ce_ram0),
@@ -559,6 +565,7 @@ module chan_est #(
 
   sram_1p_512x32 ce_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (estimate1_req),
     .we         (estimate1_we),
     .addr       (estimate1_addr),
@@ -575,6 +582,7 @@ module chan_est #(
 
   mbist_collar #(.ADDR_BITS(9), .DATA_BITS(32), .TWO_PORT(0)) u_collar_ce_ram1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_ce_ram1),
     .done        (bist_done_ce_ram1),

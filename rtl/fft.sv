@@ -448,6 +448,7 @@ module fft (
 
   sram_1p_512x32 fft_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (ram0_req),
     .we         (ram0_we),
     .addr       (ram0_addr),
@@ -464,6 +465,7 @@ module fft (
 
   sram_1p_512x32 fft_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (ram1_req),
     .we         (ram1_we),
     .addr       (ram1_addr),
@@ -484,6 +486,7 @@ module fft (
     .TWO_PORT  (0)
   ) u_collar_fft_ram0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_fft_ram0),
     .done        (bist_done_fft_ram0),
@@ -505,6 +508,7 @@ module fft (
     .TWO_PORT  (0)
   ) u_collar_fft_ram1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_fft_ram1),
     .done        (bist_done_fft_ram1),

@@ -6,6 +6,7 @@ module mbist_collar #(
   parameter int TWO_PORT  = 0
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst_n,
 
   input  logic                 start,
@@ -37,6 +38,9 @@ module mbist_collar #(
   logic [1:0]           pass;
   logic [ADDR_BITS-1:0] count;
   logic [ADDR_BITS-1:0] address;
+  logic                 collar_clk;
+  logic [1:0]           check;
+  logic [1:0]           finish;
 
   logic                 has_read;
   logic                 has_write;
@@ -74,8 +78,18 @@ module mbist_collar #(
   assign even_value   = invert ^ (checkerboard && address[0]);
   assign odd_value    = invert ^ (checkerboard && !address[0]);
 
+  // Gate the collar's clock outside a test
+  // The gate stays open two cycles after the last step, so that the last
+  // compares and done are taken.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (start || running || (check != 2'b00) || (finish != 2'b00)),
+    .test_enable (scan_en),
+    .gclk        (collar_clk)
+  );
+
   // Step through elements, addresses and passes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       element <= 3'd0;
@@ -119,8 +133,6 @@ module mbist_collar #(
   end
 
   // Carry each read's expected data to its compare, two cycles later
-  logic [1:0] check;
-  logic [1:0] finish;
   logic [1:0] port_b;
   logic [1:0] expected_even;
   logic [1:0] expected_odd;
@@ -128,7 +140,7 @@ module mbist_collar #(
 
   assign last_step = running && step && at_end && last_element && last_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       check  <= 2'b00;
       finish <= 2'b00;
@@ -141,7 +153,7 @@ module mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     port_b        <= {port_b[0], pass[1]};
     expected_even <= {expected_even[0], even_value};
     expected_odd  <= {expected_odd[0], odd_value};
@@ -160,7 +172,7 @@ module mbist_collar #(
 
   assign mismatch = |(read_word ^ expected);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       fail <= 1'b0;

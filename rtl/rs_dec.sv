@@ -584,6 +584,7 @@ module rs_dec (
 
   sram_1p_256x16 rsp_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (ram_req),
     .we         (ram_we),
     .addr       (ram_addr),
@@ -604,6 +605,7 @@ module rs_dec (
     .TWO_PORT  (0)
   ) u_rsp_ram_bist (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_rsp_ram),
     .done        (bist_done_rsp_ram),

@@ -401,6 +401,7 @@ module tdi (
 
     sram_1p_2048x64 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .req        (ram_req[macro]),
       .we         (ram_we),
       .addr       (ram_addr),
@@ -421,6 +422,7 @@ module tdi (
       .TWO_PORT  (0)
     ) u_collar (
       .clk         (clk),
+      .scan_en     (scan_en),
       .rst_n       (rst_sys_n),
       .start       (bist_start[macro]),
       .done        (bist_done[macro]),

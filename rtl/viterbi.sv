@@ -368,6 +368,7 @@ module viterbi (
 
   sram_1p_256x64 vit_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .req        (write_now || tb_issue),
     .we         (write_now),
     .addr       (write_now ? write_addr : tb_addr),
@@ -388,6 +389,7 @@ module viterbi (
     .TWO_PORT  (0)
   ) u_vit_ram_bist (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_sys_n),
     .start       (bist_start_vit_ram),
     .done        (bist_done_vit_ram),
