@@ -145,8 +145,12 @@ set scan_twins {
 }
 
 # Clock tree
-set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer   sg13g2_buf_16
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer   sg13g2_buf_8
+set cts_tree_buffer   sg13g2_buf_8
+set cts_leaf_buffer   sg13g2_buf_4
+set cts_small_leaf_buffer sg13g2_buf_2
+set leaf_slew_limit   0.16
 set cts_cluster_size  8
 set cts_cluster_diameter 60
 set cts_buffer_distance  400
@@ -162,6 +166,16 @@ set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.
 set antenna_cell      sg13g2_antennanp
 set filler_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set macro_offset_target 0.8
-set macro_offset_step   0.1
-set macro_delay_cell    sg13g2_dlygate4sd1_1
-set macro_trim_cell     sg13g2_buf_2
+set macro_offset_tolerance 0.05
+set macro_head_buffer   sg13g2_buf_8
+set macro_branch_buffer sg13g2_buf_4
+set branch_base_delay   0.35
+set branch_wire_delay   0.0004
+set branch_reach        4000.0
+set branch_repeater     sg13g2_buf_8
+set branch_strong_buffer sg13g2_buf_16
+set branch_repeater_spacing 500.0
+set macro_tap_distance_cost 0.0002
+set gate_head_buffer    sg13g2_buf_8
+set gate_balance_tolerance 0.15
+set macro_delay_cells   {0.57 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.22 sg13g2_dlygate4sd1_1 0.11 sg13g2_buf_2}

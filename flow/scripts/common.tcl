@@ -204,62 +204,161 @@ proc read_corners {} {
   }
 }
 
-# Clock arrival of each macro against its pin-edge registers
-# Pin-edge registers share a signal net with one of the macro's pins. Tie
-# nets and nets with more than 64 registers are left out, because they join
-# registers all over the core. Returns a list of {pin {pin} pin-ns
-# median-ns count registers}, one for each clock pin of each macro, BIST
-# clocks included, at the corner in use.
-proc macro_clock_offsets {} {
-  set result {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set name [$inst getName]
-    set registers {}
-    set clock_pins {}
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[regexp {_CLK$} [$mterm getName]]} {
-        lappend clock_pins $name/[$mterm getName]
+# Nets of a clock's buffer tree, from its root net down to the leaves
+# The walk passes buffers only, so clock gates and muxes end it.
+proc clock_tree_nets {root} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
         continue
       }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
-        continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend queue $out
       }
-      set found {}
-      set tied 0
-      foreach other [$net getITerms] {
-        set master [[$other getInst] getMaster]
-        if {[string match "sg13g2_tie*" [$master getName]]} {
-          set tied 1
-        }
-        if {[$master isSequential] && [[$other getInst] findITerm CLK] ne "NULL"} {
-          lappend found [[$other getInst] getName]
-        }
-      }
-      if {!$tied && [llength $found] <= 64} {
-        lappend registers {*}$found
-      }
-    }
-    set arrivals {}
-    foreach register [lsort -unique $registers] {
-      lappend arrivals [get_property [get_pins $register/CLK] arrival_max_rise]
-    }
-    if {![llength $arrivals] || ![llength $clock_pins]} {
-      continue
-    }
-    set arrivals [lsort -real $arrivals]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    foreach pin $clock_pins {
-      set macro_arrival [get_property [get_pins $pin] arrival_max_rise]
-      if {![string is double -strict $macro_arrival] || abs($macro_arrival) > 1e6} {
-        continue
-      }
-      lappend result [list $pin [list $pin] $macro_arrival $median [llength $arrivals] [lsort -unique $registers]]
     }
   }
+  return $found
+}
+
+# Arrival, driver place, load count and kind of each clock net
+# Returns a dict of net name to {arrival ns x um y um loads n leaf 0/1}. A
+# leaf net drives registers only.
+proc tap_arrivals {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set result [dict create]
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+          set leaf 0
+        }
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set box [$driver getBBox]
+    dict set result $name [dict create arrival $arrival x [expr {[$box xCenter] / double($dbu)}] \
+      y [expr {[$box yCenter] / double($dbu)}] loads $loads leaf $leaf]
+  }
   return $result
+}
+
+# Step through a one-input, one-output cell
+# Returns the cell's other signal pin, or "" for any other cell.
+proc through_buffer {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master isSequential]} {
+    return ""
+  }
+  set inputs {}
+  set outputs {}
+  foreach other [$inst getITerms] {
+    if {[[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$other isInputSignal]} {
+      lappend inputs $other
+    } elseif {[$other isOutputSignal]} {
+      lappend outputs $other
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    return ""
+  }
+  if {[$iterm isInputSignal]} {
+    return [lindex $outputs 0]
+  }
+  return [lindex $inputs 0]
+}
+
+# Registers that launch into a macro or capture from it
+# Buffers and delay cells between them and the macro are passed.
+proc is_clocked_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && [$master getName] ni $::clock_gate_cells
+    && [$inst findITerm CLK] ne "NULL"}]
+}
+proc registers_after_net {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clocked_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth < 10} {
+      set out [through_buffer $iterm]
+      if {$out ne "" && [$out getNet] ne "NULL"} {
+        lappend found {*}[registers_after_net [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+proc register_before_net {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clocked_register $inst]} {
+      return [list [$inst getName]]
+    }
+    if {$depth < 10} {
+      set in [through_buffer $iterm]
+      if {$in ne "" && [$in getNet] ne "NULL"} {
+        return [register_before_net [$in getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return {}
+}
+proc pin_edge_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL" || [regexp {_CLK$} [$mterm getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend found {*}[registers_after_net $net 0]
+    } else {
+      lappend found {*}[register_before_net $net 0]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Median clock arrival of registers, in ns
+proc median_arrival {registers} {
+  set arrivals {}
+  foreach register $registers {
+    lappend arrivals [get_property [sta::find_pin $register/CLK] arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
