@@ -63,6 +63,16 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Release 1.1 goals: peak power, and the burst no longer than release 1.0's,
+# so that power falls by drawing less and not by spreading the same work
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
+[[goal]]
+figure = "bench_burst_cycles"
+max = 10174
+
 # Power from the workload with the sample port at the tuner's rate
 # The bench's own workload run acquires on a faster sample clock to save time.
 [power]
