@@ -7,7 +7,10 @@ they showed with a failing case, the fix that the specification now carries,
 and the test or run of this project that covers it. A second reading of the
 plan added the rows C1 to C4, and the crossing check of the routed chip added
 row C5. A reading of the window-position change of row C3 against the
-requirements and the specification added the rows C6 and C7.
+requirements and the specification added the rows C6 and C7. The plan of
+release 1.1, which lowers the peak power from 41.47 mW to 35.0 mW at the
+same function, clock and outline, was read against the records of release
+1.0 and added the rows P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,54 @@ requirements and the specification added the rows C6 and C7.
      - unit simulation of ``ce_rotator`` (Verilator) over those 303 pilots
        and the phases 0, 1, 128, 256, 384 and 511, matched bit for bit by a
        model of its arithmetic; not part of the bench
+   * - P1
+     - Clock leaves of 16 to 32 registers would cut the number of leaf
+       buffers, but break the kit's fanout limit of 8, which sign-off holds
+       on clock nets too, and the ECO's split of clock buffers over that
+       limit would undo them.
+     - high
+     - Leaves keep at most eight registers. The saving comes from the
+       leaves' size (2x or 4x in place of 16x) and from 8x buffers above
+       them.
+     - ``electrical`` in the sign-off run of the 1.1 chip; leaf and tree
+       buffers by type and fanout in ``runs/cts-4``
+   * - P2
+     - The power figure is the mean over the workload's worst burst. The
+       same work spread over a burst of up to 12,000 cycles, which the
+       limits allow, would bring 41.47 mW to about 35.2 mW with no energy
+       saved.
+     - high
+     - A goal holds ``bench_burst_cycles`` at release 1.0's 10,174 or
+       fewer, beside the goal of 35.0 mW on ``power_mw``.
+     - both goals in ``signoff/minke.toml``, judged by every full sign-off
+       run
+   * - P3
+     - A data-path power ECO timed with both corners in one session once
+       took slow latency up to the test clock muxes. Removing repair cells
+       on those figures could reopen shift and capture hold at the fast
+       corner, which has +0.097 ns on release 1.0.
+     - high
+     - The fast corner is timed in a session of its own, and a cell is
+       shrunk or removed only where fast-corner hold still meets in
+       ``func``, ``bist``, ``shift`` and ``capture``.
+     - hold in every mode and corner in the full sign-off run
+   * - P4
+     - The bench is locked at its twelve runs and mutants stand at 26 of
+       30, the bar. An RTL gating batch changes the draw, and an enable
+       that is held on changes no port, so the batch could leave mutants
+       under the bar with no test allowed.
+     - high
+     - The batch is run through bench, coverage and mutants before the
+       freeze. Under a bar, the whole batch waits for a job that may change
+       the bench.
+     - run ``gating`` (``--only lock,design,bench,coverage,mutants``):
+       bench passes, coverage 97.487% and 96.982%, mutants 26 of 30
+   * - P5
+     - The requirements sign the design off only with SIGNOFF PASS and every
+       own script passing. R8 misses 4 of 32 macro clock pins on release
+       1.0, so that chip is not signed off.
+     - high
+     - Each macro gets a clock branch of its own that sets its offset, and
+       the README keeps saying "not signed off" until every own script
+       passes.
+     - ``own-clock-skew`` in ``make own-checks`` on the release chip

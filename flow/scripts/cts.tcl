@@ -549,6 +549,9 @@ for {set round 0} {$round < 12} {incr round} {
       }
     }
   }
+  if {[llength $upsizes]} {
+    estimate_parasitics -placement
+  }
   foreach entry $inserts {
     lassign $entry foot master
     set foot_pin [sta::find_pin $foot/A]
