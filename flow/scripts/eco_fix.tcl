@@ -321,6 +321,59 @@ if {$eco_part eq "electrical"} {
   }
   puts "eco_fix: [dict size $by_net] clock leaves buffered"
 
+  # Trim each macro's clock branch to its offset on the routed parasitics
+  # The tree stage set each macro clock pin 0.75 to 0.85 ns ahead of its
+  # pin-edge registers with placement parasitics, and routing moves that by
+  # up to 0.15 ns. A branch now more than trim_margin off the aim gets a
+  # delay cell in front of its foot if its pin is early, or 16x buffers along
+  # it if its pin is late.
+  set trim_margin 0.08
+  foreach foot [$block getInsts] {
+    if {![string match macro_clock_branch_* [$foot getName]]} {
+      continue
+    }
+    set macro ""
+    foreach iterm [[[$foot findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set macro [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+      }
+    }
+    if {$macro eq ""} {
+      error "eco_fix: [$foot getName] drives no macro"
+    }
+    set offset [expr {[median_arrival [pin_edge_registers $macro]]
+      - [get_property [sta::find_pin [$macro getName]/$pin] arrival_max_rise]}]
+    set excess [expr {$offset - $macro_offset_target}]
+    puts [format "eco_fix: %s %.3f ns ahead of its pin-edge registers" [$macro getName] $offset]
+    if {$excess > $trim_margin} {
+      set cell ""
+      foreach {limit master} $macro_delay_cells {
+        if {$excess >= $limit} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} {
+        set cell [lindex $macro_delay_cells end]
+      }
+      set foot_pin [sta::find_pin [$foot getName]/A]
+      lappend touched [[[$foot findITerm A] getNet] getName]
+      insert_at_pin $cell [list $foot_pin] $foot_pin macro_trim
+      puts "eco_fix: $cell in front of [$foot getName]"
+    } elseif {$excess < -$trim_margin} {
+      set head [string map {branch head} [$foot getName]]
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {($name eq $head || $name eq [$foot getName] || [string match ${head}_repeater_* $name])
+            && [[$inst getMaster] getName] ne $branch_strong_buffer} {
+          replace_cell $name $branch_strong_buffer
+          puts "eco_fix: $name made $branch_strong_buffer"
+        }
+      }
+    }
+  }
+
   # Put delay cells in front of hold endpoints at the slow corner
   # Pad inputs to the scan heads of the test modes miss hold at the slow
   # corner as well, where the tree is slowest against the pad. On this
