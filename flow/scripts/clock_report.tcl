@@ -150,18 +150,48 @@ dict for {key values} $unit_latency {
     [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
 }
 
-# Count the tree's cells
-set buffers 0
-set delay_cells 0
+# Count the clock network's cells by kind, cell and fanout
+# The network is every cell whose output drives only clock pins or other
+# cells of the network: tree buffers, branch heads and repeaters, delay cells
+# and clock gates.
+set kinds [dict create]
+set fanouts [dict create]
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
-    incr buffers
+  if {[string match "clkbuf*" $name] || [string match "clkload*" $name]} {
+    set kind tree
+  } elseif {[regexp {^(macro|gate)_clock_(head|branch)} $name] || [regexp {_repeater_[0-9]+$} $name]} {
+    set kind branch
+  } elseif {[string match "macro_clock_delay*" $name] || [string match "register_clock_delay*" $name]} {
+    set kind delay
+  } elseif {$master in $clock_gate_cells} {
+    set kind gate
+  } else {
+    continue
   }
-  if {[string match "macro_clock_delay*" [$inst getName]]} {
-    incr delay_cells
+  set fanout 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr fanout
+        }
+      }
+    }
   }
+  dict incr kinds [list $kind $master] 1
+  dict lappend fanouts [list $kind $master] $fanout
 }
-puts $out "tree buffers $buffers, macro clock delay cells $delay_cells"
+puts $out [format "%-8s %-24s %7s %11s %11s" kind cell count fanout_max fanout_mean]
+foreach key [lsort [dict keys $kinds]] {
+  set values [dict get $fanouts $key]
+  set sum 0
+  foreach value $values {
+    incr sum $value
+  }
+  puts $out [format "%-8s %-24s %7d %11d %11.1f" {*}$key [dict get $kinds $key] \
+    [tcl::mathfunc::max {*}$values] [expr {double($sum) / [llength $values]}]]
+}
 close $out
 puts "clock_report: [exec cat $report]"
