@@ -130,6 +130,24 @@ timing-table: route
 	  --signoff $(TABLE_RUN)/report.json --out $(BUILD_DIR)/reports/timing_agreement.txt || status=1; \
 	exit $$status
 
+# Power by class, clock level, cell and unit, from a database and the activity
+# of a sign-off run's workload; sign-off's own instance power replaces the
+# flow's where the run has it for the same database
+POWER_DB ?= $(BUILD_DIR)/6_final.odb
+POWER_SPEF ?= $(BUILD_DIR)/6_final.spef
+POWER_RUN ?= build/signoff/full
+POWER_OUT ?= $(BUILD_DIR)/reports/power
+POWER_SIGNOFF ?= $(wildcard $(POWER_RUN)/power/instances.tsv)
+.PHONY: power-table
+power-table:
+	@mkdir -p $(POWER_OUT)
+	env POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	  POWER_OUT=$(POWER_OUT) $(OPENROAD) flow/scripts/power_report.tcl > $(POWER_OUT)/power_report.log 2>&1 \
+	  || { tail -n 5 $(POWER_OUT)/power_report.log; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(POWER_OUT)/instances.tsv --sink-pins $(POWER_OUT)/sink_pins.tsv \
+	  $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF)) > $(POWER_OUT)/breakdown.txt
+	tail -n 12 $(POWER_OUT)/breakdown.txt
+
 # Python packages of the IR maps and the pad-ring picture
 .PHONY: setup
 setup:

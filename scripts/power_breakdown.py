@@ -30,13 +30,14 @@ def read_classes(path):
             if header is None:
                 header = fields
                 for column in ("instance", "master", "class", "unit", "level", "internal_mw",
-                               "switching_mw", "leakage_mw", "total_mw", "clock_pin_mw"):
+                               "switching_mw", "leakage_mw", "total_mw"):
                     if column not in header:
                         fail(f"{path} has no column {column}")
                 continue
             if len(fields) != len(header):
                 fail(f"{path}: unparsed line {line[:80]}")
-            rows[fields[0]] = dict(zip(header, fields))
+            # OpenROAD escapes brackets in names, sign-off does not
+            rows[fields[0].replace("\\", "")] = dict(zip(header, fields))
     if not rows:
         fail(f"{path} holds no instance")
     return rows, comment
@@ -60,7 +61,7 @@ def read_signoff(path):
         for fields in reader:
             if len(fields) != len(header):
                 fail(f"{path}: unparsed line {fields[:3]}")
-            power[fields[index["inst"]]] = {key: float(fields[index[key]]) * scale
+            power[fields[index["inst"]].replace("\\", "")] = {key: float(fields[index[key]]) * scale
                                             for key in ("internal", "switching", "leakage", "total")}
     if not power:
         fail(f"{path} holds no instance")
@@ -115,7 +116,6 @@ def main():
         for column in ("internal", "switching", "leakage", "total"):
             entry[column] += power[name][column]
 
-    clock_pin_mw = 0.0
     for name, row in rows.items():
         kind = row["class"]
         if kind == "clock_buffer":
@@ -126,8 +126,6 @@ def main():
             add((kind.replace("_", " ") + "s", "", row["master"]), name)
         elif kind == "register":
             add(("registers", row["unit"], ""), name)
-            if row["clock_pin_mw"] != "-":
-                clock_pin_mw += float(row["clock_pin_mw"])
         elif kind in ("logic", "buffer", "delay"):
             add(("logic", row["unit"], ""), name)
         elif kind == "macro":
@@ -155,9 +153,8 @@ def main():
         print(f"{kind:<22} {value:>8.3f} mW {value / total:>6.1%}")
     clock_network = sum(value for kind, value in summary.items() if kind.startswith("clock"))
     print(f"{'clock network':<22} {clock_network:>8.3f} mW {clock_network / total:>6.1%}  (buffers, delay cells, gates, muxes and pads, with the switching of their nets)")
-    print(f"{'register clock pins':<22} {clock_pin_mw:>8.3f} mW  internal power of the registers with data quiet (flow figure, part of registers)")
     for kind, value in sink_switching_mw.items():
-        print(f"{kind + ' pin load':<22} {value:>8.3f} mW  {sink_ff[kind]:.0f} fF of clock pins switched each cycle (part of the clock network's switching)")
+        print(f"{kind + ' pin load':<22} {value:>8.3f} mW  {sink_ff[kind]:.0f} fF of clock pins, if each switched every cycle (part of the clock network's switching)")
 
 
 if __name__ == "__main__":

@@ -142,30 +142,54 @@ proc instance_unit {name} {
   return -
 }
 
-# Instance power with data quiet and clocks running, then with the activity
-# The first pass gives each register its clock pin's share of power.
+# Annotate the workload's activity from a sign-off run's activity file
+# The file gives transitions a second and the high share for each pin, as
+# inst.PIN, and for each port. Only ports, pads and pins of cells that keep
+# their RTL names are taken, since synthesis and the flow give their own
+# cells running numbers that a rebuilt netlist hands to other cells. OpenSTA
+# carries activity on from there through the logic and the clock tree.
 set scene [sta::cmd_scene]
-set quiet [dict create]
-set_power_activity -global -density 0.0 -duty 0.5
-set_power_activity -input -density 0.0 -duty 0.5
-foreach name [dict keys $registers] {
-  dict set quiet $name [sta::instance_power [sta::find_instance $name] $scene]
-}
-unset_power_activity -global
-unset_power_activity -input
 set activity "defaults"
-if {[info exists ::env(POWER_VCD)] && $::env(POWER_VCD) ne ""} {
-  if {![file exists $::env(POWER_VCD)]} {
-    error "power_report: no activity file $::env(POWER_VCD)"
+if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
+  if {![file exists $::env(POWER_ACTIVITY)]} {
+    error "power_report: no activity file $::env(POWER_ACTIVITY)"
   }
-  read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-  set activity $::env(POWER_VCD)
+  namespace eval ::so {}
+  source $::env(POWER_ACTIVITY)
+  set annotated 0
+  set missing 0
+  foreach name [array names ::so::activity] {
+    lassign $::so::activity($name) rate duty
+    set key [string map {[ \\[ ] \\]} $name]
+    if {![regexp {^(.*)\.([A-Za-z_0-9]+)$} $key -> inst pin_name] || [string match {*\[*} $pin_name]} {
+      set port [get_ports -quiet $key]
+      if {![llength $port]} {
+        incr missing
+        continue
+      }
+      set_power_activity -input_ports $port -density [expr {$rate * 1e-9}] -duty $duty
+      incr annotated
+      continue
+    }
+    if {![regexp {^(u_core|u_pad|u_)} $inst]} {
+      continue
+    }
+    set pin [sta::find_pin $inst/$pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      incr missing
+      continue
+    }
+    set_power_activity -pins $pin -density [expr {$rate * 1e-9}] -duty $duty
+    incr annotated
+  }
+  set activity "[file tail $::env(POWER_ACTIVITY)] on $annotated pins and ports, $missing not in this netlist"
+  puts "power_report: activity $activity"
 }
 
 # Write each instance with its class, level and power in mW
 set table [open $out/instances.tsv w]
 puts $table "# [file tail $database], typical corner, mode func, parasitics $parasitics, activity $activity"
-puts $table [join {instance master class unit level internal_mw switching_mw leakage_mw total_mw clock_pin_mw} \t]
+puts $table [join {instance master class unit level internal_mw switching_mw leakage_mw total_mw} \t]
 set total 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -180,17 +204,13 @@ foreach inst [$block getInsts] {
     error "power_report: no timing instance for $name"
   }
   lassign [sta::instance_power $cell $scene] internal switching leakage sum
-  set clock_pin -
-  if {[dict exists $quiet $name]} {
-    set clock_pin [format %.6f [expr {[lindex [dict get $quiet $name] 0] * 1e3}]]
-  }
   set level -
   if {[dict exists $clock_level $name]} {
     set level [dict get $clock_level $name]
   }
   puts $table [join [list $name [$master getName] [instance_class $inst] [instance_unit $name] $level \
     [format %.6f [expr {$internal * 1e3}]] [format %.6f [expr {$switching * 1e3}]] \
-    [format %.6f [expr {$leakage * 1e3}]] [format %.6f [expr {$sum * 1e3}]] $clock_pin] \t]
+    [format %.6f [expr {$leakage * 1e3}]] [format %.6f [expr {$sum * 1e3}]]] \t]
   set total [expr {$total + $sum}]
   incr count
 }
