@@ -935,6 +935,9 @@ BIST collars gated outside a run          417 registers on the free clock, idle 
 ========================================  ==========================================================
 
 It adds 16 flip-flops and 30 clock gates, and the wrappers and collars take
-``scan_en``. The cell counts above are from before it. The pin-edge registers
+``scan_en``. The cell counts above are from before it. After it, synthesis
+gives 84,051 cells, 72,561 without synthesis buffers, and 1,205,205 um² of
+cell area (flow run ``r11``), 58 cells fewer than before it. The RTL is
+frozen again after this batch. The pin-edge registers
 now sit behind a clock gate, so the clock tree stage sets the macros' clock
 offset against the gate's branch.
