@@ -362,3 +362,59 @@ proc median_arrival {registers} {
   set arrivals [lsort -real $arrivals]
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
+
+# Split clock buffers and gates that drive more than eight loads
+# The tree builder gives some roots 16 loads, over the kit's fanout limit.
+# Each group of loads, taken in order across the die, gets a buffer of the
+# driver's own size, so that every branch keeps the same delay. A clock gate
+# comes in one weak size, so its groups get 8x buffers. Returns the nets
+# whose pins changed.
+proc split_clock_fanout {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set touched {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::clock_gate_cells} {
+      set output GCLK
+      set split_cell sg13g2_buf_8
+    } elseif {[string match clkbuf_* [$inst getName]] || [regexp {^(macro|gate)_clock_} [$inst getName]]} {
+      set output X
+      set split_cell $master
+    } else {
+      continue
+    }
+    set driver_pin [get_pins [$inst getName]/$output]
+    set net [get_nets -of_objects $driver_pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set sorted {}
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      lappend sorted [list [$box xCenter] [$box yCenter] $load]
+    }
+    set sorted [lsort -integer -index 0 $sorted]
+    set groups [expr {([llength $sorted] + 7) / 8}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 0]}]
+        set y [expr {$y + [lindex $member 1]}]
+      }
+      set place [list [expr {$x / [llength $members] / double($dbu)}] [expr {$y / [llength $members] / double($dbu)}]]
+      incr count
+      insert_buffer -buffer_cell $split_cell -load_pins [lmap member $members {lindex $member 2}] -location $place \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      lappend touched ${prefix}_net_$count
+    }
+    lappend touched [[[$inst findITerm $output] getNet] getName]
+    puts "[$inst getName] drove [llength $sorted] loads, now $groups buffers"
+  }
+  return $touched
+}

@@ -114,6 +114,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "cts: $moved clock buffers moved to their clock gates"
 
+# Split clock drivers over the fanout limit before the tree is tuned
+# A split adds a buffer level to its branch, so it comes ahead of the leaf
+# sizing and the gate and macro offsets that depend on the arrivals.
+puts "cts: [llength [split_clock_fanout cts_clock_split]] nets split or made for the fanout limit"
+detailed_placement
+
 # Delay the TS data behind its forwarded clock
 # ts_clk leaves through a buffer that the TS data does not pass, so each TS
 # data output gets a delay cell beside its pad, longer than that buffer at
@@ -386,6 +392,7 @@ while {[llength $roots]} {
         continue
       }
       lappend retaps [list $gate $tap $spot]
+      dict set nets $tap loads [expr {[dict get $nets $tap loads] + 1}]
     }
     if {![llength $retaps]} {
       break
@@ -468,6 +475,7 @@ dict for {macro branch} $branches {
   if {$tap eq ""} {
     error "cts: no clock net to tap for $macro"
   }
+  dict set nets $tap loads [expr {[dict get $nets $tap loads] + 1}]
   connect_tap $head $tap $nets
 }
 set delay_count 0
@@ -512,6 +520,7 @@ for {set round 0} {$round < 12} {incr round} {
       set tap [choose_tap $nets [expr {[median_arrival $registers] - $macro_offset_target}] $spot $correction]
       if {$tap ne "" && ![dict exists $tried $macro $tap]} {
         lappend retaps [list $head $tap]
+        dict set nets $tap loads [expr {[dict get $nets $tap loads] + 1}]
         continue
       }
 

@@ -37,52 +37,8 @@ set count 0
 set touched {}
 
 # Split clock buffers and gates that drive more than eight loads
-# The tree builder gives some roots 16 loads, over the kit's fanout limit.
-# Each group of loads, taken in order across the die, gets a buffer of the
-# driver's own size, so that every branch keeps the same delay. A clock gate
-# comes in one weak size, so its groups get 8x buffers.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $clock_gate_cells} {
-    set output GCLK
-    set split_cell sg13g2_buf_8
-  } elseif {[string match clkbuf_* [$inst getName]] || [regexp {^(macro|gate)_clock_} [$inst getName]]} {
-    set output X
-    set split_cell $master
-  } else {
-    continue
-  }
-  set driver_pin [get_pins [$inst getName]/$output]
-  set net [get_nets -of_objects $driver_pin]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set sorted {}
-  foreach load $loads {
-    set box [[sta::sta_to_db_pin $load] getBBox]
-    lappend sorted [list [$box xCenter] [$box yCenter] $load]
-  }
-  set sorted [lsort -integer -index 0 $sorted]
-  set groups [expr {([llength $sorted] + 7) / 8}]
-  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 0]}]
-      set y [expr {$y + [lindex $member 1]}]
-    }
-    set place [list [expr {$x / [llength $members] / double($dbu)}] [expr {$y / [llength $members] / double($dbu)}]]
-    incr count
-    insert_buffer -buffer_cell $split_cell -load_pins [lmap member $members {lindex $member 2}] -location $place \
-      -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
-    lappend touched eco_clock_split_net_$count
-  }
-  lappend touched [[[$inst findITerm $output] getNet] getName]
-  puts "eco: [$inst getName] drove [llength $sorted] loads, now $groups buffers"
-}
+# The tree stage splits them already; routing repairs can add loads again.
+lappend touched {*}[split_clock_fanout eco_clock_split]
 
 # Repair slew, capacitance and fanout of the test nets
 # Case analysis holds the test mode, scan enable and BIST select constant in
