@@ -86,3 +86,7 @@ for release 1.0's global-route database by the same measure, which reads
 network falls from 18.49 to 11.48 mW. This measure cannot see the RTL
 batch's savings, since the new gates and the SRAM enables take activity that
 1.0's netlist does not have.
+
+The routed chip of flow run ``r11`` then draws 25.77 mW by the power check
+(``runs/r11.rst``): the clock network 9.36 mW, the registers 11.29 mW and the
+macros 0.85 mW.

@@ -22,7 +22,7 @@ fuse keep-out in the south-west corner.
 |---|---|
 | `doc/spec.rst` | units, memories, burst schedule, clocks, resets, modes, pads, floorplan and power grid |
 | `doc/interface.rst` | ports, SPI frame, register map, TS timing and reset behaviour |
-| `doc/design_review.rst` | review findings R1 to R9 and C1 to C7 with their fixes and tests |
+| `doc/design_review.rst` | review findings R1 to R9, C1 to C7 and P1 to P5 with their fixes and tests |
 | `doc/integration.rst` | pins and pad order, clocks, port timing, reset sequence, SPI and TS timing, test modes, peak power and grid figures, fuse keep-out |
 | `runs/README.md` | the flow runs that decided something, with their figures |
 
@@ -100,7 +100,10 @@ netlist, the pad table against the pad rules of the requirements, and the
 kit's antenna deck on the GDS with diode credit only where the layers up to
 the one judged join the diode (`make own-antenna`, about an hour).
 `make timing-table` times every mode at slow, typical and fast with the flow's
-own parasitics and sets the result against a sign-off run's figures. Each own script also runs its bad-input cases in `tests/cases/` and
+own parasitics and sets the result against a sign-off run's figures.
+`make power-table` splits a database's power by clock level and cell,
+registers, macros, pads and logic, from a sign-off run's workload activity
+(`POWER_RUN`), with sign-off's own instance power where the run has it. Each own script also runs its bad-input cases in `tests/cases/` and
 fails if one of them passes. The full run takes several hours and is not part
 of CI. `signoff/pending` lists what stays open.
 
@@ -162,6 +165,36 @@ of the `eco_antenna`, stream-out and `views` recipes run one by one, because
 the stage runner's checksums name the build folder. `make gds views` on a
 clean checkout runs the same commands from synthesis on.
 
+## Release 1.1, in work
+
+Release 1.1 is to bring the peak power from 41.47 mW to 35.0 mW or less, with
+the burst no longer than 1.0's 10,174 cycles (goals in
+`signoff/minke.toml`) and R8 met, at the same function, clock and outline.
+It is not released, and its chip is not signed off. What main holds for it:
+
+- The power split of release 1.0 (`runs/power-1.0.rst`, `make power-table`):
+  clock network 17.64 mW, registers 15.39 mW, macros 4.24 mW, logic
+  3.39 mW, pads 0.82 mW.
+- An RTL batch for power (`runs/gating.rst`): SRAM pin-edge registers clocked
+  only after a read, SRAM enables held low while deselected, BIST collars
+  gated outside a run. Bench, coverage and mutants are unchanged (run
+  `gating`), and the specification's RTL freeze section lists it.
+- A clock tree designed for power and R8 (`runs/cts-4.rst`): 8x tree
+  buffers, 2x and 4x leaves of at most eight registers, clock gates taken
+  up the tree to the free registers' arrival, and a clock branch of its own
+  for each macro in place of register delay cells.
+- Flow run `r11` (`runs/r11.rst`): the routed chip of that RTL and tree,
+  with setup and hold met in every mode and corner (`r11_timing`), draws
+  25.77 mW by the power check (`r11_power`, 1.0: 41.47 mW) with the same
+  burst of 10,174 cycles.
+  Sign-off's electrical and clocks checks fail on it (one clock buffer with
+  23 loads, capture port skew 0.584 ns), and R8 misses 14 of 32 pins. The
+  fanout and part of R8 are mended in the tree stage after `r11` and not yet
+  routed.
+- Not done: the data-path power recovery on the routed database, the release
+  build by `make signoff` in a new build folder with a full sign-off run, and
+  the release run. Release 1.0 stays buildable from commit e625adb.
+
 ## Closed and open
 
 Closed:
@@ -195,3 +228,8 @@ Open, and released with these misses:
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
   not at hand here (specification, Standard and its tables).
 - Power and IR drop are static figures at the typical corner, from an activity without cell delays.
+- In the power window of bench run `test=workload +adc_real` the demapper, the
+  Viterbi decoder, the byte deinterleaver and the RS decoder are idle and the
+  time deinterleaver only writes (`runs/gating.rst`), while the requirements
+  define peak power with the decoders running. The bench is locked for the
+  release 1.1 job, so the figure is kept by that window, and this stands open.

@@ -24,6 +24,9 @@ the run. Runs use 8 OpenROAD threads.
 | `route-6` | RTL with the TMCC turn (C6); register delay cells of at most four loads; ECO stages on extracted parasitics for electrical repair, port skew and hold at both corners | 84,109 | +0.640 ns placed, +1.191 ns after the electrical ECO | 0 | 0 router violations in 2,614 s; sign-off passes slack, clocks and electrical (`r6final2`); see `runs/route-6.rst` |
 | `route-7` | `route-6` with the stage `eco_antenna`: a diode beside `ce_ram0/A_BIST_ADDR[6]` (25fe44f) | 84,109 | | 0 | sign-off run `r7_release` passes; the `own-antenna` marker stays, the gate being behind another pin; see `runs/route-8.rst` |
 | `route-8` | the diode beside `ce_ram0/A_ADDR[7]` instead (e625adb) | 84,109 | | 0 | no `own-antenna` marker; release sign-off run `r8_release` passes; release 1.0; see `runs/route-8.rst` |
+| `gating` | RTL power batch: SRAM pin-edge registers gated, enables low while deselected, BIST collars gated (6138bc1) | | | | bench, coverage and mutants as before; about 2.6 mW estimated; see `runs/gating.rst` |
+| `power-1.0` | release 1.0 rebuilt from 2d2f598 and its power split (`base_power`) | 84,109 | | | 41.471 mW as `r8_release`; clock network 17.64 mW; see `runs/power-1.0.rst` |
+| `r11` | power batch and the clock tree of `cts-4` (2859ae5) | 84,051 | +0.593 ns after the tree, +0.343 ns after the func ECO | 0 | 0 router violations in 3,715 s; setup and hold met (`r11_timing`); fanout, port skew and R8 open; see `runs/cts-4.rst` and `runs/r11.rst` |
 
 ## place-1: scan data pins in the functional modes
 
