@@ -29,6 +29,11 @@ follows, on the RTL with the power batch of ``runs/gating.rst`` (flow run
   earliest tap gets 16x buffers. No register is delayed.
 - The electrical ECO trims a branch again on the routed parasitics, and the
   func ECO splits a gate or branch buffer that drives more than eight loads.
+- After flow run ``r11`` (``runs/r11.rst``), the tree stage splits every
+  clock driver over eight loads before it balances gates and tunes the
+  macro branches, and counts each tap that it hands out against the net's
+  load limit. The figures below are those of ``r11``'s tree stage, before
+  that change.
 
 Clock network at the tree stage
 -------------------------------
