@@ -154,12 +154,24 @@ setup:
 	python3 -m pip install --quiet -r requirements.txt
 	python3 -c 'import numpy, matplotlib; print("setup: numpy", numpy.__version__, "matplotlib", matplotlib.__version__)'
 
-# Full sign-off run on the routed chip, then the project's own scripts
-# Both parts run and report even after a failure of the first.
+# Full sign-off run on the routed chip, and the project's own scripts
+# The sign-off command runs in the background (its output in
+# build/signoff/full.log) while the own scripts run, and current density,
+# which reads the command's IR output, follows it. Every part runs and
+# reports even after a failure of another. SIGNOFF_ARGS passes options such
+# as --record to the command.
+SIGNOFF_ARGS ?=
+OWN_EARLY := own-four-state own-utilization own-clock-skew pad-table views-check own-scan-shift own-bist-gatesim \
+  own-antenna
 signoff: setup gds views review
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
+	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS="$(OWN_EARLY)" || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff/full.log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_TARGETS=own-current-density || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
 
 cts: place

@@ -204,9 +204,14 @@ views-check:
 .PHONY: own-checks
 
 # Every check runs, so that one failure does not hide another
+# OWN_CHECK_TARGETS picks a subset; current density reads sign-off's IR
+# output, so make signoff runs it after the sign-off command and the rest
+# beside it.
+OWN_CHECK_TARGETS ?= own-four-state own-utilization own-clock-skew own-current-density pad-table views-check \
+  own-scan-shift own-bist-gatesim own-antenna
 own-checks:
 	@status=0; failed=""; \
-	for target in own-four-state own-utilization own-clock-skew own-current-density pad-table views-check own-scan-shift own-bist-gatesim own-antenna; do \
+	for target in $(OWN_CHECK_TARGETS); do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \

@@ -84,6 +84,83 @@ proc insert_at_pin {cell pins where name} {
   lappend ::touched eco_${::eco_part}_net_$::count
 }
 
+# Driver of a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Signal input loads of a net
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Rising arrival of a pin at the slow corner, in ns
+proc pin_arrival {iterm} {
+  return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Move a late clock pin up its tree
+# The register's clock pin, or the inverter of its own in front of it, moves
+# from its net to the net that feeds that net's buffer, a level at a time.
+# Each level gains the buffer's delay, read before the move. The walk stops
+# at the first net with room for one more load (at most eight) that gains
+# the time asked, and ends at a driver other than a buffer: a clock mux or
+# gate, or the pad. Returns the nets whose pins changed, empty if none
+# gained anything.
+proc retap_late_pin {iterm needed} {
+  set moving $iterm
+  set driver [net_driver [$moving getNet]]
+  if {$driver ne "" && [string match "sg13g2_inv_*" [[[$driver getInst] getMaster] getName]]
+      && [net_loads [$moving getNet]] == 1} {
+    set moving [[$driver getInst] findITerm A]
+  }
+  set start [$moving getNet]
+  set net $start
+  set gain 0.0
+  set chosen ""
+  set chosen_gain 0.0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set up [$input getNet]
+    if {$up eq "NULL"} {
+      break
+    }
+    set gain [expr {$gain + [pin_arrival $driver] - [pin_arrival $input]}]
+    set net $up
+    if {[net_loads $up] < 8} {
+      set chosen $up
+      set chosen_gain $gain
+      if {$gain >= $needed} {
+        break
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    puts "eco_fix: no net up the tree for [[$iterm getInst] getName]"
+    return {}
+  }
+  $moving disconnect
+  $moving connect $chosen
+  puts [format "eco_fix: %s moved from %s to %s, %.3f ns earlier of %.3f asked" \
+    [[$moving getInst] getName] [$start getName] [$chosen getName] $chosen_gain $needed]
+  return [list [$start getName] [$chosen getName]]
+}
+
 # Put delay cells in front of hold endpoints in each mode
 # A round times the new cells with no wire, so each cell is chosen for the
 # slack left and the next round looks again. An endpoint with less than 2 ns
@@ -218,15 +295,19 @@ if {$eco_part eq "electrical"} {
     puts "eco_fix: $name over the slew or capacitance limit, now a buffer beside [get_full_name $driver]"
   }
 
-  # Bring early port registers of mode capture towards the mean
+  # Bring port registers of mode capture towards the mean
   # Sign-off holds each register on a port path within 0.5 ns of the mean
   # clock arrival of all the clock's registers. The early ones, SPI registers
   # behind the test clock mux, get a delay cell for every four registers of a
-  # leaf net. Registers on the inverted clock are left out, since their
-  # arrival counts from the falling edge.
+  # leaf net. A register on the inverted clock counts from the falling edge,
+  # which the clock pad passes up to 0.75 ns later than the rising one at the
+  # slow corner: on flow run r11 spi_miso's register came 0.58 ns after the
+  # mean by sign-off. A late register is moved up its tree (retap_late_pin).
   read_mode capture
   set port_limit 0.5
   set port_aim 0.42
+  set port_late 0.30
+  set port_late_aim 0.20
   set port_cell sg13g2_dlygate4sd1_1
   set port_loads 4
   set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
@@ -255,6 +336,7 @@ if {$eco_part eq "electrical"} {
     }
   }
   set by_net [dict create]
+  set late_pins {}
   set port_registers 0
   foreach register [lsort -unique $registers] {
     set clock_pin [get_pins -quiet $register/CLK]
@@ -262,12 +344,17 @@ if {$eco_part eq "electrical"} {
       continue
     }
     set arrival [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival >= $half_period} {
+    if {![string is double -strict $arrival]} {
       continue
     }
+    if {$arrival >= $half_period} {
+      set arrival [expr {$arrival - $half_period}]
+    }
     incr port_registers
-    if {$arrival > $mean + $port_limit - 0.05} {
+    if {$arrival > $mean + $port_late} {
       puts [format "eco_fix: port register %s late, %.3f ns against a mean of %.3f" $register $arrival $mean]
+      lappend late_pins [list [sta::sta_to_db_pin $clock_pin] $arrival]
+      continue
     }
     if {$arrival >= $mean - $port_aim} {
       continue
@@ -285,8 +372,17 @@ if {$eco_part eq "electrical"} {
     }
     lappend touched $net
   }
-  puts [format "eco_fix: %d port registers of mode capture against a mean clock arrival of %.3f ns, %d leaf nets delayed" \
-    $port_registers $mean [dict size $by_net]]
+  set moved 0
+  foreach entry $late_pins {
+    lassign $entry iterm arrival
+    set nets [retap_late_pin $iterm [expr {$arrival - $mean - $port_late_aim}]]
+    if {[llength $nets]} {
+      lappend touched {*}$nets
+      incr moved
+    }
+  }
+  puts [format "eco_fix: %d port registers of mode capture against a mean clock arrival of %.3f ns, %d leaf nets delayed, %d late registers moved up" \
+    $port_registers $mean [dict size $by_net] $moved]
 
   # Buffer the clock pins of slow leaves
   # Sign-off allows 150 ps of clock-pin slew at the typical corner. A leaf
@@ -321,12 +417,96 @@ if {$eco_part eq "electrical"} {
   }
   puts "eco_fix: [dict size $by_net] clock leaves buffered"
 
+  # Delay the gated pin-edge registers of a late macro
+  # A branch that the tree stage left late at its earliest tap (fft_ram1 by
+  # 0.15 ns on flow run r11's placement) gains the offset on the register
+  # side instead. The candidates are the clock gates above the macro's
+  # pin-edge registers that serve mostly this macro. For each size of
+  # macro_delay_cells, taken as its step's delay (a test on r11's func ECO
+  # output measured 0.115 ns for the 2x buffer and 0.24 ns for the first
+  # delay cell, against steps of 0.11 and 0.22), the registers behind the
+  # candidates are moved by that delay and the median taken again. The size
+  # whose offset comes nearest the aim is used, if it gains at least
+  # trim_margin; returns the offset still missing, or "" if nothing was done.
+  proc clock_gate_of {register} {
+    set net [[[$::block findInst $register] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] in $::clock_gate_cells} {
+        return $inst
+      }
+      set input [through_buffer $driver]
+      if {$input eq ""} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+  proc delay_gated_registers {macro offset} {
+    set registers [pin_edge_registers $macro]
+    set gates [dict create]
+    foreach register $registers {
+      set gate [clock_gate_of $register]
+      if {$gate ne ""} {
+        dict lappend gates [$gate getName] $register
+      }
+    }
+    set chosen {}
+    set moved {}
+    dict for {gate members} $gates {
+      if {[info exists ::delayed_gates($gate)]} {
+        continue
+      }
+      set behind [registers_after_net [[[$::block findInst $gate] findITerm GCLK] getNet] 0]
+      if {2 * [llength $members] >= [llength $behind]} {
+        lappend chosen $gate
+        lappend moved {*}$members
+      }
+    }
+    set pin_arrival [expr {[median_arrival $registers] - $offset}]
+    set arrivals {}
+    foreach register $registers {
+      lappend arrivals [list [get_property [sta::find_pin $register/CLK] arrival_max_rise] [expr {$register in $moved}]]
+    }
+    set best_cell ""
+    set best_offset $offset
+    foreach {delay cell} $::macro_delay_cells {
+      set shifted [lsort -real [lmap entry $arrivals {expr {[lindex $entry 0] + [lindex $entry 1] * $delay}}]]
+      set predicted [expr {[lindex $shifted [expr {[llength $shifted] / 2}]] - $pin_arrival}]
+      if {abs($predicted - $::macro_offset_target) < abs($best_offset - $::macro_offset_target)} {
+        set best_cell $cell
+        set best_offset $predicted
+      }
+    }
+    if {$best_cell eq "" || $best_offset - $offset < $::trim_margin} {
+      puts [format "eco_fix: %s at %.3f ns, %d of %d pin-edge registers behind its own clock gates, none delayed" \
+        [$macro getName] $offset [llength $moved] [llength $registers]]
+      return ""
+    }
+    foreach gate $chosen {
+      set ::delayed_gates($gate) $best_cell
+      set clock_pin [sta::find_pin $gate/CLK]
+      lappend ::touched [[[[$::block findInst $gate] findITerm CLK] getNet] getName]
+      insert_at_pin $best_cell [list $clock_pin] $clock_pin gate_delay
+      puts "eco_fix: $best_cell in front of $gate for [$macro getName]"
+    }
+    puts [format "eco_fix: %s at %.3f ns, %d of %d pin-edge registers delayed, %.3f ns expected" \
+      [$macro getName] $offset [llength $moved] [llength $registers] $best_offset]
+    return [expr {$::macro_offset_target - $best_offset}]
+  }
+
   # Trim each macro's clock branch to its offset on the routed parasitics
   # The tree stage set each macro clock pin 0.75 to 0.85 ns ahead of its
   # pin-edge registers with placement parasitics, and routing moves that by
   # up to 0.15 ns. A branch now more than trim_margin off the aim gets a
-  # delay cell in front of its foot if its pin is early, or 16x buffers along
-  # it if its pin is late.
+  # delay cell in front of its foot if its pin is early. If it is late, its
+  # gated pin-edge registers are delayed (delay_gated_registers), and its
+  # branch gets 16x buffers as well if that leaves it late.
   set trim_margin 0.08
   foreach foot [$block getInsts] {
     if {![string match macro_clock_branch_* [$foot getName]]} {
@@ -362,6 +542,10 @@ if {$eco_part eq "electrical"} {
       insert_at_pin $cell [list $foot_pin] $foot_pin macro_trim
       puts "eco_fix: $cell in front of [$foot getName]"
     } elseif {$excess < -$trim_margin} {
+      set missing [delay_gated_registers $macro $offset]
+      if {$missing ne "" && $missing <= $trim_margin} {
+        continue
+      }
       set head [string map {branch head} [$foot getName]]
       foreach inst [$block getInsts] {
         set name [$inst getName]
