@@ -75,8 +75,11 @@ The back end runs by `make cts`, `make grt` and `make route`, which ends with
 four ECO stages on the routed chip. The first splits clock buffers over the
 kit's fanout limit and mends hold in mode `func`. The next two time the chip
 with its extracted parasitics. One buffers SRAM outputs that drive more than
-50 fF, repairs slew and capacitance, and brings early port registers of mode
-`capture` towards the mean clock arrival. The other mends hold in modes
+50 fF, repairs slew and capacitance, brings port registers of mode `capture`
+towards the mean clock arrival (a delay cell for an early one, a move up its
+clock tree for a late one, a register on the inverted clock counted from the
+falling edge), and trims each macro's clock branch to R8's offset, delaying
+the gated pin-edge registers of a macro that is late. The other mends hold in modes
 `shift`, `capture` and `func` with the fast corner alone loaded, as sign-off
 times it. The last, `eco_antenna`, puts a diode beside each listed macro input
 that the antenna check with diode credit per layer flags. `make gds`
@@ -91,8 +94,11 @@ Each stage keeps its database in `build/minke/` and runs again only when the
 content of one of its inputs changes. With `STAGE_DRY_RUN=1`, make only
 reports which stages would run.
 
-`make signoff` rebuilds the chip to GDS and runs the sign-off command, then the
-project's own scripts (`make own-checks`): the four-state reset simulation,
+`make signoff` rebuilds the chip to GDS, starts the sign-off command in the
+background (its output in `build/signoff/full.log`) and runs the project's
+own scripts (`make own-checks`) beside it, then current density, which reads
+the command's IR output. `make signoff SIGNOFF_ARGS=--record` writes the
+record of a release candidate. The own scripts are: the four-state reset simulation,
 utilization of the core less the keep-out, clock skew with the macro clock
 offsets, current density and pad currents on the supply grid, the scan shift
 simulation through the eight chains, memory BIST of the 14 macros on the final
