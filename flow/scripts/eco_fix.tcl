@@ -425,9 +425,13 @@ if {$eco_part eq "electrical"} {
   # macro_delay_cells, taken as its step's delay (a test on r11's func ECO
   # output measured 0.115 ns for the 2x buffer and 0.24 ns for the first
   # delay cell, against steps of 0.11 and 0.22), the registers behind the
-  # candidates are moved by that delay and the median taken again. The size
-  # whose offset comes nearest the aim is used, if it gains at least
-  # trim_margin; returns the offset still missing, or "" if nothing was done.
+  # candidates are moved by that delay and the median taken again. If no
+  # size brings the offset within trim_margin of the aim, every free
+  # pin-edge register is moved as well, by a delay cell in front of each
+  # four clock pins of a leaf (fft_ram1 on flow run r12: 32 of 65 pin-edge
+  # registers gated, 0.620 ns). The size whose offset comes nearest the aim
+  # is used, if it gains at least trim_margin; returns the offset still
+  # missing, or "" if nothing was done.
   proc clock_gate_of {register} {
     set net [[[$::block findInst $register] findITerm CLK] getNet]
     for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
@@ -447,56 +451,108 @@ if {$eco_part eq "electrical"} {
     }
     return ""
   }
+  proc predict_offset {arrivals pin_arrival} {
+    set shifted [lsort -real $arrivals]
+    return [expr {[lindex $shifted [expr {[llength $shifted] / 2}]] - $pin_arrival}]
+  }
   proc delay_gated_registers {macro offset} {
     set registers [pin_edge_registers $macro]
     set gates [dict create]
+    set fixed [dict create]
     foreach register $registers {
       set gate [clock_gate_of $register]
-      if {$gate ne ""} {
+      if {[info exists ::delayed_leaf($register)]} {
+        dict set fixed $register $::delayed_leaf($register)
+      } elseif {$gate ne "" && [info exists ::delayed_gates([$gate getName])]} {
+        dict set fixed $register [lindex $::delayed_gates([$gate getName]) 1]
+      } elseif {$gate ne ""} {
         dict lappend gates [$gate getName] $register
       }
     }
     set chosen {}
-    set moved {}
+    set gated {}
     dict for {gate members} $gates {
-      if {[info exists ::delayed_gates($gate)]} {
-        continue
-      }
       set behind [registers_after_net [[[$::block findInst $gate] findITerm GCLK] getNet] 0]
       if {2 * [llength $members] >= [llength $behind]} {
         lappend chosen $gate
-        lappend moved {*}$members
+        lappend gated {*}$members
       }
     }
     set pin_arrival [expr {[median_arrival $registers] - $offset}]
-    set arrivals {}
+    set base [dict create]
     foreach register $registers {
-      lappend arrivals [list [get_property [sta::find_pin $register/CLK] arrival_max_rise] [expr {$register in $moved}]]
+      set arrival [get_property [sta::find_pin $register/CLK] arrival_max_rise]
+      if {[dict exists $fixed $register]} {
+        set arrival [expr {$arrival + [dict get $fixed $register]}]
+      }
+      dict set base $register $arrival
     }
+
+    # First the gates alone, then every free pin-edge register as well, by
+    # a delay cell in front of each four clock pins of a leaf
     set best_cell ""
-    set best_offset $offset
-    foreach {delay cell} $::macro_delay_cells {
-      set shifted [lsort -real [lmap entry $arrivals {expr {[lindex $entry 0] + [lindex $entry 1] * $delay}}]]
-      set predicted [expr {[lindex $shifted [expr {[llength $shifted] / 2}]] - $pin_arrival}]
-      if {abs($predicted - $::macro_offset_target) < abs($best_offset - $::macro_offset_target)} {
-        set best_cell $cell
-        set best_offset $predicted
+    set best_offset [predict_offset [dict values $base] $pin_arrival]
+    set best_leaves 0
+    foreach leaves {0 1} {
+      foreach {delay cell} $::macro_delay_cells {
+        set arrivals {}
+        dict for {register arrival} $base {
+          if {$register in $gated || ($leaves && ![dict exists $fixed $register])} {
+            set arrival [expr {$arrival + $delay}]
+          }
+          lappend arrivals $arrival
+        }
+        set predicted [predict_offset $arrivals $pin_arrival]
+        if {abs($predicted - $::macro_offset_target) < abs($best_offset - $::macro_offset_target)} {
+          set best_cell $cell
+          set best_offset $predicted
+          set best_leaves $leaves
+        }
+      }
+      if {$best_cell ne "" && abs($best_offset - $::macro_offset_target) <= $::trim_margin} {
+        break
       }
     }
     if {$best_cell eq "" || $best_offset - $offset < $::trim_margin} {
       puts [format "eco_fix: %s at %.3f ns, %d of %d pin-edge registers behind its own clock gates, none delayed" \
-        [$macro getName] $offset [llength $moved] [llength $registers]]
+        [$macro getName] $offset [llength $gated] [llength $registers]]
       return ""
     }
+    set best_delay 0.0
+    foreach {delay cell} $::macro_delay_cells {
+      if {$cell eq $best_cell} {
+        set best_delay $delay
+      }
+    }
     foreach gate $chosen {
-      set ::delayed_gates($gate) $best_cell
+      set ::delayed_gates($gate) [list $best_cell $best_delay]
       set clock_pin [sta::find_pin $gate/CLK]
       lappend ::touched [[[[$::block findInst $gate] findITerm CLK] getNet] getName]
       insert_at_pin $best_cell [list $clock_pin] $clock_pin gate_delay
       puts "eco_fix: $best_cell in front of $gate for [$macro getName]"
     }
-    puts [format "eco_fix: %s at %.3f ns, %d of %d pin-edge registers delayed, %.3f ns expected" \
-      [$macro getName] $offset [llength $moved] [llength $registers] $best_offset]
+    set leaf_count 0
+    if {$best_leaves} {
+      set by_net [dict create]
+      foreach register $registers {
+        if {$register in $gated || [dict exists $fixed $register]} {
+          continue
+        }
+        set ::delayed_leaf($register) $best_delay
+        set iterm [[$::block findInst $register] findITerm CLK]
+        dict lappend by_net [[$iterm getNet] getName] $register
+      }
+      dict for {net members} $by_net {
+        for {set first 0} {$first < [llength $members]} {incr first 4} {
+          set pins [lmap register [lrange $members $first [expr {$first + 3}]] {sta::find_pin $register/CLK}]
+          insert_at_pin $best_cell $pins [lindex $pins 0] leaf_delay
+          incr leaf_count
+        }
+        lappend ::touched $net
+      }
+    }
+    puts [format "eco_fix: %s at %.3f ns, %d gates and %d leaf groups delayed by %s, %.3f ns expected" \
+      [$macro getName] $offset [llength $chosen] $leaf_count $best_cell $best_offset]
     return [expr {$::macro_offset_target - $best_offset}]
   }
 

@@ -197,9 +197,19 @@ It is not released, and its chip is not signed off. What main holds for it:
   23 loads, capture port skew 0.584 ns), and R8 misses 14 of 32 pins. The
   fanout and part of R8 are mended in the tree stage after `r11` and not yet
   routed.
-- Not done: the data-path power recovery on the routed database, the release
-  build by `make signoff` in a new build folder with a full sign-off run, and
-  the release run. Release 1.0 stays buildable from commit e625adb.
+- The electrical ECO moves late port registers of mode `capture` up their
+  clock trees (`spi_miso`'s register 0.44 ns earlier) and delays the gated,
+  and if need be the free, pin-edge registers of a late macro.
+- Flow run `r12` (`runs/r12.rst`): the release build by make in a new
+  build folder of a clean clone, with the tree stage that splits before it
+  tunes; routed with 0 violations, it reached the hold ECO when the session
+  ended. It has no final chip and no sign-off run. After its electrical
+  ECO, `fft_ram1` stood at 0.620 ns (mended in the ECO since, not routed)
+  and the test-mode net showed 3.38 ns of slew against 2.51 ns (cause not
+  found).
+- Not done: the data-path power recovery on the routed database, the full
+  sign-off run with `--record` on a chip from `make signoff`, and the
+  release run. Release 1.0 stays buildable from commit e625adb.
 
 ## Closed and open
 

@@ -27,6 +27,7 @@ the run. Runs use 8 OpenROAD threads.
 | `gating` | RTL power batch: SRAM pin-edge registers gated, enables low while deselected, BIST collars gated (6138bc1) | | | | bench, coverage and mutants as before; about 2.6 mW estimated; see `runs/gating.rst` |
 | `power-1.0` | release 1.0 rebuilt from 2d2f598 and its power split (`base_power`) | 84,109 | | | 41.471 mW as `r8_release`; clock network 17.64 mW; see `runs/power-1.0.rst` |
 | `r11` | power batch and the clock tree of `cts-4` (2859ae5) | 84,051 | +0.593 ns after the tree, +0.343 ns after the func ECO | 0 | 0 router violations in 3,715 s; setup and hold met (`r11_timing`); fanout, port skew and R8 open; see `runs/cts-4.rst` and `runs/r11.rst` |
+| `r12` | release build by make in a new folder (a8d4853, ECO of aa9033e) | | +0.593 ns after the tree, +0.502 ns after the func ECO | 0 | 0 router violations in 3,939 s; stopped in the hold ECO at the session's end; `fft_ram1` 0.620 ns and a 3.38 ns slew on the test-mode net after the electrical ECO; see `runs/r12.rst` |
 
 ## place-1: scan data pins in the functional modes
 
