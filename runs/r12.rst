@@ -44,7 +44,8 @@ Found on it
   a leaf, when the gates alone cannot bring the offset within 0.08 ns of
   the aim. On ``r12``'s func ECO output it chose a 1x delay gate in front
   of the read-data gate and 11 leaf groups, for 0.840 ns expected (test
-  run ``r12-eco2``, below).
+  run ``r12-eco2`` of the new ECO on ``r12``'s func ECO output; it was still
+  extracting when the session ended, so no offset was measured on it).
 - After the electrical ECO the flow reports the test-mode net
   (``fanout30966``, which drives the scan output gates and the SPI clock
   mux's select) with 3.38 ns of slew at the slow corner against 2.51 ns, 19
