@@ -252,12 +252,20 @@ if {$eco_part eq "electrical"} {
   # leaves a constant net alone. Nets that this changes are timed by wire load
   # until the end of the stage, so the 1x and 2x buffers are kept out: on
   # route-5 a 1x wire buffer ahead of an SRAM address pin gave it 1.14 ns of
-  # slew once extracted.
+  # slew once extracted. The delay cells are kept out too: on flow run r12
+  # the resizer took sg13g2_dlygate4sd3_1 as the fanout buffer of the test
+  # mode net, whose slew then rose to 3.38 ns against 2.51 ns.
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins $bist_sel_pin]
+  set repair_delay_cells [get_lib_cells {sg13g2_dlygate4sd*}]
+  if {[llength $repair_delay_cells] == 0} {
+    error "eco_fix: no delay cells found to keep out of repair_design"
+  }
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  set_dont_use $repair_delay_cells
   repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $repair_delay_cells
   set_dont_use $dont_use
 
   # Buffer the drivers of nets still over the slew or capacitance limit
