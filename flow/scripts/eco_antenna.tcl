@@ -24,8 +24,27 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${cl
 # ce_ram0. The router had laid 180 um of Metal3 from the pin to a Metal4 drop
 # towards the driver, so the gate saw a cumulative ratio of 244 against 200
 # before Metal4 joined the driver.
+# On flow run r13 the same deck found gates over 200 inside ce_ram1 (up to
+# 253), cs_ram1 (216.7) and tdi's third macro (213.7), each 40 to 55 um
+# inside the macro and within 5 um in x of two groups of address pins: the
+# bits 2 to 5 and the bits 6 and 7 of the single-port macros, and the bits
+# 4 and 5 of the two-port one. The deck's report names the gate, not the
+# pin, and on route-7 a diode at the nearest pin (A_BIST_ADDR[6] of
+# ce_ram0) left the marker while one at A_ADDR[7] cleared it, so each group
+# gets a diode at every functional and BIST address pin.
 set diode_pins {
   u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
+}
+foreach {macro bits ports} {
+  u_core.u_chan_est.ce_ram1.u_macro {2 3 4 5 6 7} {A}
+  u_core.u_chan_est.cs_ram1.u_macro {4 5} {A B}
+  u_core.u_tdi.g_macro\\[2\\].u_ram.u_macro {2 3 4 5 6 7} {A}
+} {
+  foreach port $ports {
+    foreach bit $bits {
+      lappend diode_pins $macro ${port}_ADDR\[$bit\] $macro ${port}_BIST_ADDR\[$bit\]
+    }
+  }
 }
 
 # Record where every cell stands
