@@ -70,11 +70,19 @@ foreach {inst_name pin_name} $diode_pins {
   set pin_box [$iterm getBBox]
   set macro_box [$inst getBBox]
   set x [expr {[$pin_box xCenter] - [$diode_master getWidth] / 2}]
-  set gap [expr {round(2 * $row_height * $dbu)}]
+  # Diodes at one macro edge go to rows further out in turn, so that the
+  # placer need not spread a dozen of them along one row (on r14's first
+  # try, 13 at one edge left one 36.9 um from its pin).
+  if {![info exists edge_count($inst_name)]} {
+    set edge_count($inst_name) 0
+  }
+  set row [expr {2 + $edge_count($inst_name) % 6}]
+  incr edge_count($inst_name)
+  set gap [expr {round($row * $row_height * $dbu)}]
   if {[$pin_box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yCenter]} {
     set y [expr {[$macro_box yMin] - $gap}]
   } else {
-    set y [expr {[$macro_box yMax] + $gap / 2}]
+    set y [expr {[$macro_box yMax] + $gap - round($row_height * $dbu)}]
   }
   incr count
   set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$count]
@@ -86,8 +94,97 @@ foreach {inst_name pin_name} $diode_pins {
 detailed_placement
 check_placement -verbose
 
+# Keep signal wires on TopMetal2 away from the wide supply straps
+# The kit's rule TM2.bR asks 5.0 um between TopMetal2 lines where one is
+# wider than 2.5 um and they run side by side for more than 50 um; the
+# router knows only the layer's 2.0 um. On r13 one signal ran 700 um beside
+# a 10 um strap at 3.98 um (the only DRC marker of run r13_record). Every
+# strap wider than 2.5 um gets a TopMetal2 obstruction 3.2 um wider on each
+# side, so that a wire held 2.0 um off it stands 5.2 um from the strap, and
+# every signal net with a TopMetal2 segment that breaks the rule is routed
+# again, as is any other net with TopMetal2 inside the obstructions. The
+# obstructions stay in the database for later routing.
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set tm2_margin [expr {round(3.2 * $dbu)}]
+set tm2_wide [expr {round(2.5 * $dbu)}]
+set tm2_reach [expr {round(5.2 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2} {
+        continue
+      }
+      if {[$box getDX] > $tm2_wide && [$box getDY] > $tm2_wide} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  error "eco_antenna: no TopMetal2 strap wider than 2.5 um found"
+}
+foreach strap $straps {
+  lassign $strap x0 y0 x1 y1
+  if {$x1 - $x0 >= $y1 - $y0} {
+    odb::dbObstruction_create $block $tm2 $x0 [expr {$y0 - $tm2_margin}] $x1 [expr {$y1 + $tm2_margin}]
+  } else {
+    odb::dbObstruction_create $block $tm2 [expr {$x0 - $tm2_margin}] $y0 [expr {$x1 + $tm2_margin}] $y1
+  }
+}
+# Each wire is decoded path by path; a point on TopMetal2 within 5.2 um
+# (plus half a wire's width) of a strap marks the net.
+set reach [expr {$tm2_reach + [$tm2 getWidth] / 2}]
+set boxes [lmap strap $straps {
+  lassign $strap x0 y0 x1 y1
+  list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+}]
+set decoder [odb::new_dbWireDecoder]
+set tm2_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  set on_tm2 0
+  set close 0
+  while {!$close} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$on_tm2} {
+        lassign [$decoder getPoint] px py
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+            set close 1
+            break
+          }
+        }
+      }
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+              || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE
+              || $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set on_tm2 [expr {[$decoder getLayer] eq $tm2}]
+    }
+  }
+  if {$close} {
+    lappend tm2_nets [$net getName]
+  }
+}
+puts "eco_antenna: [llength $straps] TopMetal2 straps, [llength $tm2_nets] signal nets within 5.2 um of one: $tm2_nets"
+
 # Take the wires off every net whose pins changed or moved
-set touched {}
+set touched $tm2_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists location($name)] && $location($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
