@@ -230,8 +230,9 @@ same function, clock and outline, was read against the records of release
      - Leaves keep at most eight registers. The saving comes from the
        leaves' size (2x or 4x in place of 16x) and from 8x buffers above
        them.
-     - ``electrical`` in the sign-off run of the 1.1 chip; leaf and tree
-       buffers by type and fanout in ``runs/cts-4``
+     - ``electrical`` in the sign-off run of the 1.1 chip (run
+       ``r13_record``: 37 of 37, worst fanout 8); leaf and tree buffers by
+       type and fanout in ``runs/cts-4``
    * - P2
      - The power figure is the mean over the workload's worst burst. The
        same work spread over a burst of up to 12,000 cycles, which the
@@ -241,7 +242,7 @@ same function, clock and outline, was read against the records of release
      - A goal holds ``bench_burst_cycles`` at release 1.0's 10,174 or
        fewer, beside the goal of 35.0 mW on ``power_mw``.
      - both goals in ``signoff/minke.toml``, judged by every full sign-off
-       run
+       run (``r13_record``: 25.26 mW, 10,174 cycles)
    * - P3
      - A data-path power ECO timed with both corners in one session once
        took slow latency up to the test clock muxes. Removing repair cells
@@ -251,7 +252,9 @@ same function, clock and outline, was read against the records of release
      - The fast corner is timed in a session of its own, and a cell is
        shrunk or removed only where fast-corner hold still meets in
        ``func``, ``bist``, ``shift`` and ``capture``.
-     - hold in every mode and corner in the full sign-off run
+     - hold in every mode and corner in the full sign-off run; the
+       data-path ECO is not made yet, and ``r13_record`` holds +0.080 ns
+       at the fast corner
    * - P4
      - The bench is locked at its twelve runs and mutants stand at 26 of
        30, the bar. An RTL gating batch changes the draw, and an enable
@@ -271,4 +274,5 @@ same function, clock and outline, was read against the records of release
      - Each macro gets a clock branch of its own that sets its offset, and
        the README keeps saying "not signed off" until every own script
        passes.
-     - ``own-clock-skew`` in ``make own-checks`` on the release chip
+     - ``own-clock-skew`` in ``make own-checks`` on the release chip (flow
+       run ``r13``: 32 of 32 pins inside, 0.752 to 0.897 ns)

@@ -4,17 +4,17 @@ minke,bench_packet_rate_per_s,872.6
 minke,bench_packets,10
 minke,bench_peak_end_ns,2.61366e+07
 minke,bench_peak_start_ns,2.60181e+07
-minke,cell_area_um2,1.48675e+06
+minke,cell_area_um2,1.43557e+06
 minke,core_area_um2,8.8589e+06
 minke,die_area_um2,1.36746e+07
-minke,excepted_endpoints,10519
+minke,excepted_endpoints,10483
 minke,exceptions,27
-minke,hold_slack_ns,0.096632
+minke,hold_slack_ns,0.080378
 minke,max_delays_ns,128
 minke,multicycles,15
 minke,period_ns,11.186
-minke,power_mw,41.4714
-minke,setup_slack_ns,0.62338
-minke,synth_cells,84160
-minke,timed_endpoints,98559
-minke,wire_length_um,4.47384e+06
+minke,power_mw,25.2597
+minke,setup_slack_ns,0.262258
+minke,synth_cells,84102
+minke,timed_endpoints,98798
+minke,wire_length_um,4.524e+06

@@ -176,40 +176,47 @@ clean checkout runs the same commands from synthesis on.
 Release 1.1 is to bring the peak power from 41.47 mW to 35.0 mW or less, with
 the burst no longer than 1.0's 10,174 cycles (goals in
 `signoff/minke.toml`) and R8 met, at the same function, clock and outline.
-It is not released, and its chip is not signed off. What main holds for it:
+It is not released yet, and no chip of it is signed off.
 
-- The power split of release 1.0 (`runs/power-1.0.rst`, `make power-table`):
-  clock network 17.64 mW, registers 15.39 mW, macros 4.24 mW, logic
-  3.39 mW, pads 0.82 mW.
-- An RTL batch for power (`runs/gating.rst`): SRAM pin-edge registers clocked
-  only after a read, SRAM enables held low while deselected, BIST collars
-  gated outside a run. Bench, coverage and mutants are unchanged (run
-  `gating`), and the specification's RTL freeze section lists it.
-- A clock tree designed for power and R8 (`runs/cts-4.rst`): 8x tree
-  buffers, 2x and 4x leaves of at most eight registers, clock gates taken
-  up the tree to the free registers' arrival, and a clock branch of its own
-  for each macro in place of register delay cells.
-- Flow run `r11` (`runs/r11.rst`): the routed chip of that RTL and tree,
-  with setup and hold met in every mode and corner (`r11_timing`), draws
-  25.77 mW by the power check (`r11_power`, 1.0: 41.47 mW) with the same
-  burst of 10,174 cycles.
-  Sign-off's electrical and clocks checks fail on it (one clock buffer with
-  23 loads, capture port skew 0.584 ns), and R8 misses 14 of 32 pins. The
-  fanout and part of R8 are mended in the tree stage after `r11` and not yet
-  routed.
-- The electrical ECO moves late port registers of mode `capture` up their
-  clock trees (`spi_miso`'s register 0.44 ns earlier) and delays the gated,
-  and if need be the free, pin-edge registers of a late macro.
-- Flow run `r12` (`runs/r12.rst`): the release build by make in a new
-  build folder of a clean clone, with the tree stage that splits before it
-  tunes; routed with 0 violations, it reached the hold ECO when the session
-  ended. It has no final chip and no sign-off run. After its electrical
-  ECO, `fft_ram1` stood at 0.620 ns (mended in the ECO since, not routed)
-  and the test-mode net showed 3.38 ns of slew against 2.51 ns (cause not
-  found).
-- Not done: the data-path power recovery on the routed database, the full
-  sign-off run with `--record` on a chip from `make signoff`, and the
-  release run. Release 1.0 stays buildable from commit e625adb.
+The full sign-off run with `--record` (`r13_record`, `runs/r13.rst`) was
+made by `make -j2 signoff SIGNOFF_ARGS=--record` on flow run `r13`, a chip
+built by make in a new build folder of a clean clone. It wrote
+`runs/signoff.csv` and reads SIGNOFF FAIL on one DRC marker (TM2.bR, a
+signal wire 3.98 um beside a wide TopMetal2 strap); the other 28 checks
+pass:
+
+| figure | release 1.0 (`r8_release`) | `r13_record` |
+|---|---|---|
+| power, workload's worst burst, typical | 41.47 mW | 25.26 mW |
+| burst | 10,174 cycles | 10,174 cycles |
+| worst setup slack (core, slow) | +0.623 ns | +1.306 ns |
+| worst setup slack (all paths) | +0.623 ns | +0.262 ns (`spi_miso` output in `shift`) |
+| worst hold slack (fast) | +0.097 ns | +0.080 ns |
+| capture port skew | within 0.5 ns | 0.309 ns |
+| electrical, clocks | 37 of 37, 32 of 32 | 37 of 37, 32 of 32 |
+| IR drop VDD / VSS | 0.278% / 0.232% | 0.193% / 0.156% |
+| R8 (own clock-skew check) | 4 of 32 pins outside | 32 of 32 inside, 0.752 to 0.897 ns |
+| DRC | clean | 1 marker (TM2.bR) |
+| own antenna deck | no marker | gates up to 253.0 inside three macros |
+
+By item 1's classes (`runs/r13/power.txt`): clock network 17.64 to
+8.85 mW, registers 15.39 to 11.30 mW, macros 4.24 to 0.85 mW, logic 3.39
+to 3.45 mW, pads 0.82 mW in both.
+
+What brought it: the RTL batch for power (`runs/gating.rst`), the clock
+tree designed for power and R8 (`runs/cts-4.rst`), and the electrical
+ECO that moves late port registers of mode `capture` up their trees and
+delays the gated and free pin-edge registers of a late macro
+(`runs/r12.rst`, `runs/r13.rst`). The data-path power recovery on the
+routed database (plan item 4) is not made.
+
+The stage `eco_antenna` now keeps signal wires off the wide TopMetal2
+straps and puts diodes at the three address pin groups that the own
+antenna deck marked. Flow run `r14` is `r13` with that stage; its
+results stand in `runs/r13.rst`. The release run
+(`signoff run signoff/minke.toml --release` on a clean checkout, compared
+with `r13_record`'s figures) is not made. Release 1.0 stays buildable from
+commit e625adb.
 
 ## Closed and open
 
