@@ -31,13 +31,17 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${cl
 # 4 and 5 of the two-port one. The deck's report names the gate, not the
 # pin, and on route-7 a diode at the nearest pin (A_BIST_ADDR[6] of
 # ce_ram0) left the marker while one at A_ADDR[7] cleared it, so each group
-# gets a diode at every functional and BIST address pin.
+# gets a diode at every functional and BIST address pin. The first route
+# of r14 with them moved net13376 and left cs_ram1's A_ADDR[8] at a
+# Metal4 ratio of 264 by the router's own check, so the bit 8 of the
+# two-port macro has its diodes too, and the stage stops on any net that the
+# router's check finds over the ratio.
 set diode_pins {
   u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
 }
 foreach {macro bits ports} {
   u_core.u_chan_est.ce_ram1.u_macro {2 3 4 5 6 7} {A}
-  u_core.u_chan_est.cs_ram1.u_macro {4 5} {A B}
+  u_core.u_chan_est.cs_ram1.u_macro {4 5 8} {A B}
   u_core.u_tdi.g_macro\\[2\\].u_ram.u_macro {2 3 4 5 6 7} {A}
 } {
   foreach port $ports {
@@ -224,7 +228,10 @@ puts "eco_antenna: [llength $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_antenna_congestion.rpt
 detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna_antennas.txt
+set antenna_nets [check_antennas -report_file $reports/eco_antenna_antennas.txt]
+if {$antenna_nets != 0} {
+  error "eco_antenna: the router's antenna check finds $antenna_nets nets over the ratio after the ECO's route"
+}
 
 # Check that each diode stands near its pin
 set number 0
