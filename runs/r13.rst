@@ -152,3 +152,8 @@ On its final database:
   none; on ``r13`` it found ``net17093``.
 - The own clock-skew check passes: every macro clock pin 0.750 to
   0.897 ns ahead of its pin-edge registers.
+- Sign-off run ``r14_part`` (``--only
+  slack,electrical,clocks,antenna,routing,parasitics``,
+  ``runs/r13/r14_part.txt``) passes 6 of 6: core setup +1.308 ns, worst
+  setup +0.262 ns, worst hold +0.080 ns, capture port skew 0.308 ns, as on
+  ``r13``. DRC, LVS and the rest were not run on ``r14``.
