@@ -157,6 +157,8 @@ On its final database:
   ``runs/r13/r14_part.txt``) passes 6 of 6: core setup +1.308 ns, worst
   setup +0.262 ns, worst hold +0.080 ns, capture port skew 0.308 ns, as on
   ``r13``. DRC, LVS and the rest were not run on ``r14``.
+- ``own-antenna`` (the kit's antenna deck with diode credit per layer on
+  ``r14``'s GDS, 4,037 s): PASS, no marker.
 - The routed chip of ``r14`` is pictured in ``runs/r13/route-r14.png``
   (``make`` stage ``route_image``): the five time deinterleaver macros
   along the north and south edges, the estimator and FFT macros in two

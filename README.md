@@ -212,8 +212,12 @@ routed database (plan item 4) is not made.
 
 The stage `eco_antenna` now keeps signal wires off the wide TopMetal2
 straps and puts diodes at the three address pin groups that the own
-antenna deck marked. Flow run `r14` is `r13` with that stage; its
-results stand in `runs/r13.rst`. The release run
+antenna deck marked. Flow run `r14` is `r13` with that stage
+(`runs/r13.rst`): R8 met (0.750 to 0.897 ns), `own-antenna` passes with
+no marker, no TopMetal2 signal within 5.0 um of a wide strap by the
+stage's probe, and sign-off run `r14_part` passes slack, electrical,
+clocks, antenna, routing and parasitics with `r13_record`'s figures. The
+drc check and the rest of the sign-off were not run on `r14`. The release run
 (`signoff run signoff/minke.toml --release` on a clean checkout, compared
 with `r13_record`'s figures) is not made. Release 1.0 stays buildable from
 commit e625adb.
