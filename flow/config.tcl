@@ -161,6 +161,12 @@ set ts_delay_cell     sg13g2_dlygate4sd3_1
 set setup_margin      0.05
 set hold_margin       0.05
 
+# Functional window of the SPI inputs, from the pin to the register's data
+# pin, for the test modes' hold repair: half a spi_sclk period less the 45 ns
+# input delay, plus the slow spi_sclk latency at the port registers (1.9 ns),
+# less the setup uncertainty, with 0.6 ns kept for routing
+set spi_input_window  6.0
+
 # Routing
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set antenna_cell      sg13g2_antennanp

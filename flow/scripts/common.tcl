@@ -83,6 +83,24 @@ proc read_corner_spefs {spef} {
   }
 }
 
+# Bound the SPI inputs by their functional window in a test mode
+# In func and bist a mode 0 host leaves spi_mosi and spi_cs_n only a few ns
+# before the sampling edge of spi_sclk, while the test modes time the same
+# pins from clk with a minimum delay of 0. Hold repair in a test mode sees
+# only its own setup, so without this bound it fills the functional window
+# with delay cells. The bound counts from the pin, so the test mode's own
+# maximum input delay is set to 0 on these pins for the repair alone.
+proc bound_spi_inputs {} {
+  set ports [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock clk -max 0.0 $ports
+  set_max_delay $::spi_input_window -ignore_clock_latency -from $ports
+}
+
+# Drop the bound before a mode's own constraints are read again
+proc unbound_spi_inputs {} {
+  unset_path_exceptions -from [get_ports {spi_mosi spi_cs_n}]
+}
+
 # Repair hold in the two test modes
 # Every port is timed from the clock's pin edge with a minimum delay of 0,
 # so inputs that reach registers deep in the tree need delay cells in shift
@@ -91,6 +109,7 @@ proc read_corner_spefs {spef} {
 proc repair_test_hold {parasitics} {
   foreach mode {capture shift} {
     read_mode_sdc $mode
+    bound_spi_inputs
     set_propagated_clock [all_clocks]
     estimate_parasitics $parasitics
     set before [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -101,6 +120,7 @@ proc repair_test_hold {parasitics} {
       unset_path_exceptions -setup -to $::test_outputs
     }
   }
+  unbound_spi_inputs
 }
 
 # Read the kit's views at the slow corner

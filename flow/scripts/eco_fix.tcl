@@ -37,6 +37,7 @@ proc read_mode {mode {spef ""}} {
   if {$spef eq ""} {
     set spef $::build/$::eco_in.spef
   }
+  unbound_spi_inputs
   read_mode_sdc $mode
   set_propagated_clock [all_clocks]
 
@@ -50,6 +51,7 @@ proc read_mode {mode {spef ""}} {
     unset_path_exceptions -from [get_ports spi_cs_n] -to [get_clocks clk]
     unset_path_exceptions -from [get_ports {adc_i[*]}] -to [get_pins -hierarchical */SCD]
     unset_path_exceptions -from [get_clocks clk] -to [get_clocks ts_clk]
+    bound_spi_inputs
   }
   if {$::eco_part eq "hold"} {
     set scaled [file rootname $spef]_fast.spef

@@ -87,9 +87,12 @@ if {!$test_modes} {
   set_input_delay -clock adc_clk -min 8.0 $adc_inputs
 
   # SPI, from spi_sclk at its pin
+  # A mode 0 host changes spi_mosi and spi_cs_n after the falling edge, so
+  # the input budget counts from that edge and leaves half a period to the
+  # sampling edge.
   set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-  set_input_delay -clock spi_sclk -max 45.0 $spi_inputs
-  set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+  set_input_delay -clock spi_sclk -clock_fall -max 45.0 $spi_inputs
+  set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
   set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
   set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
