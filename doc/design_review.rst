@@ -10,7 +10,8 @@ row C5. A reading of the window-position change of row C3 against the
 requirements and the specification added the rows C6 and C7. The plan of
 release 1.1, which lowers the peak power from 41.47 mW to 35.0 mW at the
 same function, clock and outline, was read against the records of release
-1.0 and added the rows P1 to P5.
+1.0 and added the rows P1 to P5. Cases at the ports of release 1.1 that break
+the interface specification added the rows F1 to F7.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,70 @@ same function, clock and outline, was read against the records of release
        run ``r14``: 32 of 32 pins inside, 0.750 to 0.897 ns); release 1.1
        reads SIGNOFF PASS (``r14_release``) with every own script passing
        on ``r14``, and the README says that it is signed off
+   * - F1
+     - A clean single path at guard 1/4 or 1/8. The early-window bias was
+       1/64 of the window energy at every guard, which is one metric step
+       of a sample at 1/8 and two at 1/4, so the window walked early and
+       decoding failed after about 530 symbols at 1/4.
+     - high
+     - The bias shift is 6 + GUARD, a quarter of a one-sample step at every
+       guard, so the window stays at the first path while the second has
+       less than 5/3 of its power (specification, Window placement).
+     - bench test ``window_guard`` (window end at 24 symbol ends at guard
+       1/4 and at 1/8)
+   * - F2
+     - ``LAYER_MANUAL`` written inside a frame, with the broadcast changing
+       modulation at the next frame. The estimator took the new modulation
+       at once and the demapper formed the new frame's first cell with the
+       old one, so a frame and a half of packets came with ``ts_err``.
+     - high
+     - The estimator takes the layer once a frame, as the frame's first
+       symbol starts demodulation, and carries it to the time deinterleaver
+       and the demapper, which form the first cell with it.
+     - bench tests ``layer_change_a`` and ``layer_change_b``
+   * - F3
+     - Acquisition while the AGC still ramps, or with a DC offset from the
+       start. The search took its best block however poor, the lock came
+       after four quiet decisions that noise alone gives, and nothing
+       searched again, so the chip locked wrong for good.
+     - high
+     - A block wins the search only when it shows the guard correlation,
+       the search repeats until one does, decisions count towards the lock
+       only with the correlation, and three without it restart the search.
+       The DC average starts with a fast leak. The correlator sums round.
+     - bench test ``acquire_settle`` (tuner gain following ``agc_pwm``, and
+       a DC offset)
+   * - F4
+     - Samples stop for two frames and decoding restarts without a reset.
+       The byte deinterleaver and the RS decoder kept their fill, so stale
+       packets left before byte 2,447's packet.
+     - medium
+     - The Viterbi byte alignment, the byte deinterleaver's fill and the RS
+       decoder's partial packet are cleared while ``DECODING`` is low.
+     - bench test ``silence``
+   * - F5
+     - ``BIST_SELECT`` cleared in the last group. Results were taken only
+       at a group's end, so the finished macros of the running group were
+       lost.
+     - low
+     - The stop takes the finished collars of the running group, except
+       while a start is in flight.
+     - bench test ``bist_stop`` (``BIST_PASS`` 0x3F9F)
+   * - F6
+     - ``spi_cs_n`` falls just before ``rst_n`` rises. The unreset
+       synchronizer still showed ``spi_cs_n`` high and cleared the
+       lost-frame flag, so the frame was accepted.
+     - medium
+     - The set of the lost-frame flag also clears the ``spi_cs_n``
+       synchronizer.
+     - bench test ``frame_at_reset``; crossing check in the sign-off run
+   * - F7
+     - The SPI inputs were timed from the rising edge, where a mode 0 host
+       launches nothing, so the real 5 ns window before the sampling edge
+       was never timed.
+     - medium
+     - The inputs are timed from the falling edge. The test modes' hold
+       repair is bounded by the functional window so that it leaves room
+       for it.
+     - trial ``spi-input`` at global route (``runs/spi-input.rst``); slack
+       in the sign-off run of the next layout

@@ -172,7 +172,10 @@ complement, real part first.
 Sample interface to front end
   ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``: one sample, at most once
   every 40 cycles (176 at the real rate). A sample is twice the ADC code less
-  the running DC average (leak 2^-12 a sample), so it never overflows 12 bits.
+  the running DC average, so it never overflows 12 bits. The average leaks by
+  2^-6 a sample for the first 128 samples after a core reset, by 2^-8 up to
+  the 512th, by 2^-10 up to the 2,048th and by 2^-12 from then on, so that an
+  offset present from the start is removed before the timing search decides.
   ``sample_if`` also gives ``power_level[15:0]`` with ``power_valid`` to
   ``agc``, once every 64 samples, in the units of ``AGC_CONFIG.TARGET`` (see
   the interface specification, section AGC).
@@ -204,13 +207,36 @@ Window placement
   is read, and ``chan_est`` takes ``fe_sym_end``, ``fe_slip`` and
   ``timing_lock`` to follow the window's position (see Window positions).
 
+  A window shows the guard correlation when the magnitude of its correlation
+  exceeds half its energy (the sum of ``(|r(n)|^2 + |r(n - 512)|^2) / 2``),
+  which a guard copy at an SNR above about 3 dB gives and noise alone
+  seldom does. The metric is the magnitude less the energy, so at a low or
+  rising input level a block without correlation can have the largest metric.
+  A search block therefore wins only when it shows the correlation, and a
+  search that has found none after two periods goes on one period at a time
+  until one has. Before ``timing_lock`` is set, a decision counts toward it
+  only when the center window shows the correlation, and three decisions in a
+  row without it start the search again after a fill period. After
+  ``timing_lock`` is set the correlation is no longer checked. The correlation
+  and energy sums round each sample's scaled products, because truncation adds
+  about G/2 LSB to both parts of every correlation, which at a few LSB of
+  input passes for a guard copy.
+
   Each vote raises the early window's metric and lowers the late window's by
-  1/64 of their window energy. An echo inside the guard leaves the metric
-  nearly flat from the first path to the echo, and unbiased votes walk the
-  window toward the echo until it takes in the next symbol's first samples.
-  With powers P1 and P2 of the first and second path, the late window's metric
-  is 2(P1 - P2) below the center's in the mean and the offset is (P1 + P2)/2,
-  so the window stays at the first path while P2 is below 5/3 P1. In the
+  1/(4G) of their window energy, a right shift by 6 + ``GUARD``. An echo
+  inside the guard leaves the metric nearly flat from the first path to the
+  echo, and unbiased votes walk the window toward the echo until it takes in
+  the next symbol's first samples. With powers P1 and P2 of the first and
+  second path in each component, a window of G samples has an energy of
+  2G(P1 + P2), so the offset is (P1 + P2)/2 at every guard. A move of one sample changes the
+  metric by the samples that enter or leave the guard copy, whatever G is. The
+  early window loses one sample of both paths and is 2(P1 + P2) below the
+  center's metric in the mean, four times the offset, so it never wins in the
+  mean. The late window loses one sample of the first path and gains one of
+  the second, and is 2(P1 - P2) below the center's, so the window stays at the
+  first path while 2(P2 - P1) is below (P1 + P2)/2, that is while P2 is below
+  5/3 P1. A fixed fraction of the energy would not hold this rule, because the
+  window energy grows with G while the step of one sample does not. In the
   testbench's data run on the ``echo_strong`` case (``+test=qam16_r34
   +case=echo_strong``, echo of 0.9 at 3 samples) the window ends with the
   symbol's last sample from symbol 13 on. Without the offset it ended 2
@@ -272,8 +298,8 @@ Channel estimator
   ``chan_est`` takes the FFT output stream and stores the segment's 433
   carriers of each symbol in the carrier store, with the tag of that symbol.
   It takes ``sym_tag_valid`` from the first bin until 20 cycles after
-  ``fft_done``. Once all four stored symbols are tagged and the layer in use is
-  QPSK or 16QAM (``layer_active`` is sampled as demodulation starts), it
+  ``fft_done``. Once all four stored symbols are tagged and the layer of symbol
+  n-3 is QPSK or 16QAM (see Decoder alignment for when the layer is taken), it
   demodulates symbol n-3 and writes exactly 384 data cells in carrier order:
   ``cell_valid``, ``cell_carrier[8:0]`` (data carrier index 0 to 383 in the
   order of the OFDM frame), ``cell_data[7:0]``, ``cell_last`` (the symbol's
@@ -364,8 +390,17 @@ Frequency and time deinterleaving
   in the section Time deinterleaver.
 
 Decoder alignment
+  ``chan_est`` takes ``layer_active`` once a frame, as it starts to demodulate
+  the symbol at frame position 0, and holds it in ``frame_layer[7:0]`` with
+  ``frame_layer_valid`` (the layer is supported). Before frame sync, and while
+  it holds no supported layer, it takes the layer at every symbol. The
+  decoders reach a frame start 18 symbols after ``chan_est`` took that frame's
+  layer and 186 symbols before it takes the next one, so ``tdi`` and ``demap``
+  read ``frame_layer`` at their own frame start, and every unit works on the
+  whole frame with one layer.
+
   The decoders start on a cell with ``tdi_cell_first``, ``tdi_cell_locked``,
-  ``layer_active_valid``, a supported modulation and ``tdi_cell_tag`` = 203
+  ``frame_layer_valid``, a supported modulation and ``tdi_cell_tag`` = 203
   (preferred, so that the last symbol of the previous frame runs the Viterbi
   decoder in and its bits are dropped) or 0. In manual mode that is the frame
   in which frame sync was found. In automatic mode the layer parameters are
@@ -381,10 +416,11 @@ Decoder alignment
   puncturing pattern restarts at the frame start. The coded stream runs on
   across frames without tail bits. ``demap`` delays bit i of a cell by
   120 - d_i cells (d = 0 and 120 for QPSK, 0, 40, 80 and 120 for 16QAM) and
-  erases the bits from before the start. ``layer_active`` is taken at the start and at
-  each frame start. After a change of modulation the first 120 cells of the
-  new frame mix both layers in the delay lines, and the RS decoder flags the
-  packets that they reach.
+  erases the bits from before the start. ``demap`` takes ``frame_layer`` at
+  the start and at each frame start, and forms the frame's first cell with
+  the new modulation already. After a change of modulation the first 120
+  cells of the new frame mix both layers in the delay lines, and the RS
+  decoder flags the packets that they reach.
 
 Decoders
   ``demap`` gives ``vit_valid``, ``vit_ready``, ``vit_soft0[3:0]``,
@@ -457,17 +493,21 @@ signal                  from                         to
 ``cfg_manual``          ``MODE.MANUAL``              ``pilot_ctl``
 ``cfg_layer[7:0]``      ``LAYER_MANUAL``             ``pilot_ctl``
 ``cfg_agc[15:0]``       ``AGC_CONFIG``               ``agc``
-``layer_active[7:0]``   ``pilot_ctl``                ``chan_est``, ``tdi``, ``demap``
-``layer_active_valid``  ``pilot_ctl``                ``tdi`` and ``LAYER_ACTIVE``
+``layer_active[7:0]``   ``pilot_ctl``                ``chan_est`` and ``LAYER_ACTIVE``
+``layer_active_valid``  ``pilot_ctl``                ``LAYER_ACTIVE``
 ``layer_usable``        ``pilot_ctl``                ``layer_active_valid`` of ``chan_est``
-                                                     and ``demap``
+``frame_layer[7:0]``    ``chan_est``                 ``layer_active`` of ``tdi`` and ``demap``
+``frame_layer_valid``   ``chan_est``                 ``layer_active_valid`` of ``tdi`` and
+                                                     ``demap``
 ======================  ===========================  =========================================
 
 ``layer_active`` is the manual or the TMCC parameters, as ``MODE.MANUAL``
 selects, registered in ``pilot_ctl``. ``layer_active_valid`` is a level.
 ``layer_usable`` is ``layer_active_valid`` for a supported layer only (QPSK or
-16QAM with an interleave code of 0 to 3), so the estimator and the demapper stop
-on an unsupported interleave code as they do on an unsupported modulation. The
+16QAM with an interleave code of 0 to 3), so the estimator stops on an
+unsupported interleave code as it does on an unsupported modulation.
+``frame_layer`` is the layer that ``chan_est`` took for the frame that it
+demodulates, and ``frame_layer_valid`` is high when that layer is usable. The
 status comes back as levels from ``front_end`` (``timing_lock``,
 ``frac_offset[7:0]``), ``pilot_ctl`` (``int_offset``, ``int_offset_valid``,
 ``frame_lock``, ``tmcc_params``, ``tmcc_valid``, ``unsupported``), ``demap``
@@ -602,7 +642,7 @@ holds carrier q of burst u - d_q, where d_q is that carrier's delay. While ``cel
 so the decoders see frame position 0 one symbol after the sync word is known.
 While it is low, ``tdi_cell_tag`` is ``cell_tag`` unchanged.
 ``tdi_cell_locked`` is ``cell_locked`` of burst u. The interleave length is
-taken from ``layer_active`` at once while ``tdi_cell_locked`` is low, and when
+taken from ``frame_layer`` at once while ``tdi_cell_locked`` is low, and when
 locked only as carrier 0 of a symbol with decoded tag 0 is read. Interleave
 codes 4 to 7 are ignored, so the length in use is kept. A change
 clears the line positions, and the lines hold stale cells until they refill.
@@ -941,3 +981,31 @@ cell area (flow run ``r11``), 58 cells fewer than before it. The RTL is
 frozen again after this batch. The pin-edge registers
 now sit behind a clock gate, so the clock tree stage sets the macros' clock
 offset against the gate's branch.
+
+A batch of repairs of release 1.1 followed, the rows F1 to F6 of the design
+review, each with a bench test:
+
+========================================  ==========================================================
+change                                    reason
+========================================  ==========================================================
+Vote bias shifted by 6 + ``GUARD``        the window walked early on a clean path at guard 1/8 and
+(``front_end``)                           1/4 (F1)
+Search and lock only on the guard         acquisition held a timing without the correlation while
+correlation, search repeated, rounded     the AGC ramped or before the DC average settled (F3)
+sums (``front_end``), fast DC leak at
+start (``sample_if``)
+Layer taken once a frame and carried      a mid-frame write spoiled a frame and a half (F2)
+to the demapper and the time
+deinterleaver (``chan_est``, ``demap``)
+Decoder start state cleared while         a restart without a reset delivered stale packets (F4)
+``DECODING`` is low (``viterbi``,
+``bdi``, ``rs_dec``)
+Finished collars taken at a BIST stop     a stop in the last group lost finished results (F5)
+(``mbist``)
+``spi_cs_n`` synchronizer cleared with    a frame begun under ``rst_n`` was accepted (F6)
+the lost-frame flag (``sys_ctl``)
+========================================  ==========================================================
+
+After it, synthesis gives 84,638 cells, 73,137 without synthesis buffers, and
+1,207,403 um² of cell area (flow run ``r15``). The RTL is frozen again after
+this batch.

@@ -9,6 +9,7 @@ module bdi (
   input  logic       byte_valid,
   input  logic [7:0] byte_data,
   input  logic       byte_frame_start,
+  input  logic       decoding,
 
   output logic       rsin_valid,
   output logic [7:0] rsin_data,
@@ -35,12 +36,16 @@ module bdi (
 
   // Count branches, packet bytes and the fill from the frame start. The
   // frame starts on the byte after a sync byte, so sync bytes sit at 203.
+  // A stop of the decoders clears the fill, as a reset does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started      <= 1'b0;
       branch       <= 4'd0;
       packet_index <= 8'd0;
       fill_count   <= 12'd0;
+    end else if (!decoding) begin
+      started    <= 1'b0;
+      fill_count <= 12'd0;
     end else if (take) begin
       started <= 1'b1;
       if (byte_frame_start) begin

@@ -24,6 +24,8 @@ module chan_est #(
 
   input  logic [7:0]  layer_active,
   input  logic        layer_active_valid,
+  output logic [7:0]  frame_layer,
+  output logic        frame_layer_valid,
 
   output logic        cell_valid,
   output logic [8:0]  cell_carrier,
@@ -125,6 +127,8 @@ module chan_est #(
   logic [3:0] slot_locked;
   logic [3:0] slot_tagged;
   logic       layer_usable;
+  logic       layer_take;
+  logic [7:0] symbol_layer;
   logic       demodulate;
   logic [1:0] symbol_slot;
   logic       qam16;
@@ -134,7 +138,13 @@ module chan_est #(
 
   assign symbol_slot  = write_slot + 2'd1;
   assign layer_usable = layer_active_valid && ((layer_active[1:0] == 2'd1) || (layer_active[1:0] == 2'd2));
-  assign demodulate   = (&slot_tagged) && layer_usable;
+
+  // Take the layer at a frame's first symbol only, so that every unit works
+  // on a frame with one layer. Before frame sync, and while no usable layer
+  // is held, take it at every symbol.
+  assign layer_take   = !slot_locked[symbol_slot] || (slot_tag[symbol_slot] == 8'd0) || !frame_layer_valid;
+  assign symbol_layer = layer_take ? layer_active : frame_layer;
+  assign demodulate   = (&slot_tagged) && (layer_usable || !layer_take);
   assign time_start   = (state == Wait) && (tag_seen || (wait_count == TagWait)) && demodulate;
   assign first_start  = (state == Time) && time_done;
   assign second_start = (state == First) && pass_done;
@@ -151,6 +161,8 @@ module chan_est #(
       qam16       <= 1'b0;
       cell_tag    <= 8'd0;
       cell_locked <= 1'b0;
+      frame_layer       <= 8'd0;
+      frame_layer_valid <= 1'b0;
     end else begin
       if ((state == Store) || (state == Wait)) begin
         if (sym_tag_valid) begin
@@ -177,9 +189,13 @@ module chan_est #(
         Wait: begin
           wait_count <= wait_count + 5'd1;
           if (tag_seen || (wait_count == TagWait)) begin
+            if (layer_take) begin
+              frame_layer       <= layer_active;
+              frame_layer_valid <= layer_usable;
+            end
             if (demodulate) begin
               state       <= Time;
-              qam16       <= (layer_active[1:0] == 2'd2);
+              qam16       <= (symbol_layer[1:0] == 2'd2);
               cell_tag    <= slot_tag[symbol_slot];
               cell_locked <= slot_locked[symbol_slot];
             end else begin

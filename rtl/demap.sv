@@ -36,6 +36,7 @@ module demap (
   logic       start_cell;
   logic       running;
   logic       qam;
+  logic       cell_qam;
   logic [2:0] rate;
   logic       restart;
 
@@ -60,16 +61,17 @@ module demap (
     end
   end
 
-  // Follow the layer while idle, so that the lines hold the previous cells
+  // Follow the layer while idle, so that the lines hold the previous cells.
+  // A frame's first cell already takes the new modulation.
+  assign cell_qam = (frame_cell || !running) ? (layer_active[1:0] == MOD_16QAM) : qam;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       qam     <= 1'b0;
       rate    <= 3'd0;
     end else if (take) begin
-      if (frame_cell || !running) begin
-        qam <= (layer_active[1:0] == MOD_16QAM);
-      end
+      qam <= cell_qam;
       if (restart) begin
         rate <= layer_active[4:2];
       end
@@ -97,7 +99,7 @@ module demap (
     .gclk        (lines_clk)
   );
 
-  assign y_tail_in = qam ? tdi_cell[3:2] : line_y[79];
+  assign y_tail_in = cell_qam ? tdi_cell[3:2] : line_y[79];
 
   always_ff @(posedge lines_clk) begin
     line_x[0]  <= tdi_cell[7:6];
@@ -122,7 +124,7 @@ module demap (
   endfunction
 
   always_comb begin
-    if (qam) begin
+    if (cell_qam) begin
       cell_soft[0] = widen(line_x[119]);
       cell_soft[1] = widen(line_y[79]);
       cell_soft[2] = widen(line_y[119]);
@@ -170,7 +172,7 @@ module demap (
 
   assign enough     = need_two ? (count >= 3'd2) : (count >= 3'd1);
   assign emit       = running && enough && (!vit_valid || vit_ready);
-  assign cell_width = qam ? 3'd4 : 3'd2;
+  assign cell_width = cell_qam ? 3'd4 : 3'd2;
 
   // Take a cell while idle or when the queue runs short
   assign tdi_cell_ready = live && (!running || !enough);
@@ -207,7 +209,7 @@ module demap (
           queue[i] <= cell_soft[2'(3'(i) - count)];
         end
       end
-      if (!restart && (count == 3'd1) && qam) begin
+      if (!restart && (count == 3'd1) && cell_qam) begin
         queue[4] <= cell_soft[3];
       end
     end else if (emit) begin

@@ -122,10 +122,13 @@ module front_end (
   sum_t                      energy_sum;
   sum_t                      metric_energy;
   sum_t                      bias_source;
+  sum_t                      bias_shifted;
   sum_t                      bias_offset;
   sum_t                      bias_sum;
   sum_t                      biased_energy;
   logic signed [SumBits+1:0] metric;
+  logic                      correlation_shown;
+  logic                      window_correlated;
   logic signed [SumBits+1:0] early_metric;
   logic signed [SumBits+1:0] center_metric;
 
@@ -141,6 +144,10 @@ module front_end (
   logic signed [SumBits+1:0] best_metric;
   logic [9:0]                best_position;
   logic                      search_wins;
+  logic                      search_found;
+  logic                      found;
+  logic [1:0]                loss_count;
+  logic                      restart;
   logic [9:0]                search_end;
   logic                      late_wins;
   logic                      early_wins;
@@ -461,12 +468,15 @@ module front_end (
     endcase
   end
 
-  // Favour the early window by 1/64 of its energy
+  // Favour the early window by 1/(4G) of its energy
   // An echo inside the guard leaves the metric flat from the first path to
   // the echo, and unbiased votes let the window drift to the echo and take in
-  // the next symbol. The offset is registered a step ahead of its use.
+  // the next symbol. The window energy grows with G, so the shift does too,
+  // which keeps the offset at a quarter of the metric step of one sample at
+  // every guard. The offset is registered a step ahead of its use.
   assign bias_source = (step == 4'd7) ? early_energy : late_energy;
-  assign bias_offset = (step == 4'd7) ? ~(bias_source >>> 6) : (bias_source >>> 6);
+  assign bias_shifted = bias_source >>> (4'd6 + 4'(guard));
+  assign bias_offset = (step == 4'd7) ? ~bias_shifted : bias_shifted;
   assign bias_sum = bias_source + bias_offset + sum_t'(step == 4'd7);
 
   always_ff @(posedge datapath_clk) begin
@@ -476,6 +486,17 @@ module front_end (
   end
 
   assign metric = $signed({1'b0, magnitude_hold}) - (SumBits+2)'(metric_energy);
+
+  // Check the correlation against half the window energy
+  // The search block at step 8 and the center window at step 9 pass when
+  // the correlation is at least half of what a full guard copy would give.
+  assign correlation_shown = $signed({1'b0, magnitude_hold}) > (SumBits+2)'(metric_energy >>> 1);
+
+  always_ff @(posedge datapath_clk) begin
+    if (state == Accumulate && ((step == 4'd8 && searching) || (step == 4'd9 && !searching))) begin
+      window_correlated <= correlation_shown;
+    end
+  end
 
   // Compare the early, center and late windows
   assign late_wins = (late_metric > center_metric) && (late_metric >= early_metric);
@@ -498,9 +519,17 @@ module front_end (
   // Keep the best block end of the search
   // The search metric is registered in early_metric at step 8 and compared at
   // step 9, the last step of a searching sample, so the symbol end that closes
-  // the search takes the current sample when it wins.
-  assign search_wins = searching && warm && (early_metric > best_metric);
+  // the search takes the current sample when it wins. Only a block that shows
+  // the guard correlation can win, and the search goes on over further
+  // periods until one has.
+  assign search_wins = searching && warm && window_correlated && (early_metric > best_metric);
   assign search_end = search_wins ? position : best_position;
+  assign search_found = found || search_wins;
+
+  // Search again when the window loses the correlation before the lock
+  // Three decisions in a row without it restart the search from a new fill
+  // period, because the window sums then hold no block sums.
+  assign restart = (step == 4'd11) && !timing_lock && !window_correlated && (loss_count == 2'd2);
 
   // End a sample after its sums, its search step or its decision
   assign finish_sample = (state == Accumulate)
@@ -511,7 +540,7 @@ module front_end (
   always_comb begin
     if (position == last_position) begin
       next_position = '0;
-      if (searching && search_pass) begin
+      if (searching && search_pass && search_found) begin
         next_position = last_position - search_end;
       end
     end else if (position == slip_distance && slip_pending == 2'd1) begin
@@ -533,6 +562,8 @@ module front_end (
       warm <= 1'b0;
       searching <= 1'b1;
       search_pass <= 1'b0;
+      found <= 1'b0;
+      loss_count <= '0;
       best_metric <= {1'b1, {(SumBits+1){1'b0}}};
       best_position <= '0;
       window_full <= 1'b0;
@@ -557,6 +588,8 @@ module front_end (
             warm <= 1'b0;
             searching <= 1'b1;
             search_pass <= 1'b0;
+            found <= 1'b0;
+            loss_count <= '0;
             best_metric <= {1'b1, {(SumBits+1){1'b0}}};
             window_full <= 1'b0;
             timing_lock <= 1'b0;
@@ -596,6 +629,7 @@ module front_end (
           if (step == 4'd9 && search_wins) begin
             best_metric <= early_metric;
             best_position <= position;
+            found <= 1'b1;
           end
           if (finish_sample) begin
             state <= Idle;
@@ -604,7 +638,7 @@ module front_end (
               warm <= 1'b1;
               if (searching && warm) begin
                 search_pass <= 1'b1;
-                searching <= !search_pass;
+                searching <= !(search_pass && search_found);
                 window_full <= 1'b0;
                 spacing_log <= 3'(guard) + 3'd1;
               end
@@ -623,6 +657,7 @@ module front_end (
           if (step == 4'd11) begin
             window_full <= 1'b0;
             slip_distance <= spacing;
+            loss_count <= window_correlated ? 2'd0 : loss_count + 2'd1;
             if (!fine) begin
               spacing_log <= spacing_log - 3'd1;
               if (late_wins) begin
@@ -636,13 +671,29 @@ module front_end (
                 vote <= '0;
                 slip_pending <= (vote_next > 3'sd0) ? 2'd1 : 2'd3;
                 quiet_count <= '0;
+              end else if (!window_correlated) begin
+                quiet_count <= '0;
               end else if (quiet_count != 3'd4) begin
                 quiet_count <= quiet_count + 3'd1;
               end
-              if (quiet_count == 3'd4) begin
+              if (quiet_count == 3'd4 && window_correlated) begin
                 timing_lock <= 1'b1;
               end
             end
+          end
+
+          // Restart the search
+          if (restart) begin
+            warm <= 1'b0;
+            searching <= 1'b1;
+            search_pass <= 1'b0;
+            found <= 1'b0;
+            loss_count <= '0;
+            best_metric <= {1'b1, {(SumBits+1){1'b0}}};
+            window_full <= 1'b0;
+            quiet_count <= '0;
+            vote <= '0;
+            slip_pending <= '0;
           end
         end
       endcase
@@ -664,14 +715,17 @@ module front_end (
   end
 
   // Accumulate the product
+  // Each sum starts from half an LSB of its scaled result, so that the
+  // scaling below rounds. Truncation would add about G/2 LSB to both parts of
+  // every correlation, which looks like a guard correlation at low levels.
   always_ff @(posedge datapath_clk) begin
     if (state == Multiply) begin
       case (step[2:0])
-        3'd0: product_re <= 19'(product);
+        3'd0: product_re <= 19'(product) + 19'd8;
         3'd1: product_re <= product_re + 19'(product);
-        3'd2: product_im <= 19'(product);
+        3'd2: product_im <= 19'(product) + 19'd8;
         3'd3: product_im <= product_im - 19'(product);
-        3'd4: energy <= 17'(product);
+        3'd4: energy <= 17'(product) + 17'd16;
         default: energy <= energy + 17'(product);
       endcase
     end

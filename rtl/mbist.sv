@@ -66,9 +66,15 @@ module mbist (
         collar_start <= GROUP_0;
       end
 
-      // Stop without a result when the select falls
+      // Stop when the select falls, and keep the results of the running
+      // group's collars that have finished. While a start is in flight they
+      // still show their previous run, so nothing is taken then.
       if (running && !bist_select) begin
         running <= 1'b0;
+        if (!(|collar_start)) begin
+          pass <= pass | (members & collar_done & ~collar_fail);
+          fail <= fail | (members & collar_done & collar_fail);
+        end
       end
 
       // Collect a group and start the next

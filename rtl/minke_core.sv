@@ -101,6 +101,8 @@ module minke_core (
   logic [7:0]  layer_active;
   logic        layer_active_valid;
   logic        layer_usable;
+  logic [7:0]  frame_layer;
+  logic        frame_layer_valid;
 
   // Channel estimator and deinterleavers
   logic        cell_valid;
@@ -339,8 +341,10 @@ module minke_core (
   );
 
   // Channel estimator, with cs_ram0/1 and ce_ram0/1
-  // The estimator and the demapper see the layer as valid only when it is
-  // supported, so that an interleave code of 4 to 7 stops them as 64QAM does.
+  // The estimator sees the layer as valid only when it is supported, so that
+  // an interleave code of 4 to 7 stops it as 64QAM does. It takes the layer
+  // once a frame, and the deinterleaver and the demapper read its frame layer
+  // at their own frame start, 18 symbols later.
   chan_est u_chan_est (
     .clk                (clk),
     .rst_n              (rst_core_n),
@@ -359,6 +363,8 @@ module minke_core (
     .sym_tag_locked     (sym_tag_locked),
     .layer_active       (layer_active),
     .layer_active_valid (layer_usable),
+    .frame_layer        (frame_layer),
+    .frame_layer_valid  (frame_layer_valid),
     .cell_valid         (cell_valid),
     .cell_carrier       (cell_carrier),
     .cell_data          (cell_data),
@@ -396,8 +402,8 @@ module minke_core (
     .rst_n               (rst_core_n),
     .rst_sys_n           (rst_sys_n),
     .scan_en             (scan_en),
-    .layer_active        (layer_active),
-    .layer_active_valid  (layer_active_valid),
+    .layer_active        (frame_layer),
+    .layer_active_valid  (frame_layer_valid),
     .cell_valid          (cell_valid),
     .cell_q              (cell_q),
     .cell_data           (cell_data),
@@ -433,8 +439,8 @@ module minke_core (
     .clk                (clk),
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
-    .layer_active       (layer_active),
-    .layer_active_valid (layer_usable),
+    .layer_active       (frame_layer),
+    .layer_active_valid (frame_layer_valid),
     .tdi_cell_valid     (tdi_cell_valid),
     .tdi_cell_ready     (tdi_cell_ready),
     .tdi_cell           (tdi_cell),
@@ -462,6 +468,7 @@ module minke_core (
     .vit_soft1          (vit_soft1),
     .vit_erase          (vit_erase),
     .vit_frame_start    (vit_frame_start),
+    .decoding           (decoding),
     .byte_valid         (byte_valid),
     .byte_data          (byte_data),
     .byte_frame_start   (byte_frame_start),
@@ -480,6 +487,7 @@ module minke_core (
     .byte_valid         (byte_valid),
     .byte_data          (byte_data),
     .byte_frame_start   (byte_frame_start),
+    .decoding           (decoding),
     .rsin_valid         (rsin_valid),
     .rsin_data          (rsin_data),
     .rsin_first         (rsin_first),
@@ -498,6 +506,7 @@ module minke_core (
     .rsin_valid         (rsin_valid),
     .rsin_data          (rsin_data),
     .rsin_first         (rsin_first),
+    .decoding           (decoding),
     .pkt_valid          (pkt_valid),
     .pkt_ready          (pkt_ready),
     .pkt_data           (pkt_data),

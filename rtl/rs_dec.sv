@@ -9,6 +9,7 @@ module rs_dec (
   input  logic       rsin_valid,
   input  logic [7:0] rsin_data,
   input  logic       rsin_first,
+  input  logic       decoding,
 
   output logic       pkt_valid,
   input  logic       pkt_ready,
@@ -45,6 +46,8 @@ module rs_dec (
   } state_t;
 
   // Write each packet into its half of the buffer as it arrives
+  // A stop of the decoders drops the packet being written, so that the next
+  // start begins at a first byte, as after a reset.
   logic       in_started;
   logic       in_take;
   logic [7:0] in_index;
@@ -65,8 +68,12 @@ module rs_dec (
       full       <= 2'b00;
       eng_half   <= 1'b0;
     end else begin
-      if (in_take) begin
+      if (!decoding) begin
+        in_started <= 1'b0;
+      end else if (in_take) begin
         in_started <= 1'b1;
+      end
+      if (in_take) begin
         if (in_position == LAST_BYTE) begin
           in_index <= 8'd0;
           in_half  <= !in_half;

@@ -90,6 +90,9 @@ module sample_if (
   // to leave the carrier at DC intact. Twice the input less an 11-bit
   // average always fits 12 bits. The holding register is stable for 16
   // sample clocks after its flag, so it is read here directly.
+  // After a core reset the leak starts at 2^-6 and steps to 2^-8, 2^-10 and
+  // 2^-12 after 128, 512 and 2,048 samples, so that an offset present from
+  // the start is gone before the timing search decides.
   localparam int LEAK_BITS = 12;
 
   logic signed [10+LEAK_BITS:0] dc_i;
@@ -115,14 +118,43 @@ module sample_if (
     end
   end
 
+  // Count the samples of the fast start
+  logic [11:0]        settle_count;
+  logic [2:0]         leak_shift;
+  logic signed [22:0] step_i;
+  logic signed [22:0] step_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (smp_valid && !settle_count[11]) begin
+      settle_count <= settle_count + 12'd1;
+    end
+  end
+
+  always_comb begin
+    if (settle_count[11]) begin
+      leak_shift = 3'd0;
+    end else if (settle_count[10:9] != 2'd0) begin
+      leak_shift = 3'd2;
+    end else if (settle_count[8:7] != 2'd0) begin
+      leak_shift = 3'd4;
+    end else begin
+      leak_shift = 3'd6;
+    end
+  end
+
+  assign step_i = (11+LEAK_BITS)'($signed(smp_i)) <<< leak_shift;
+  assign step_q = (11+LEAK_BITS)'($signed(smp_q)) <<< leak_shift;
+
   // Update the averages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dc_i <= '0;
       dc_q <= '0;
     end else if (smp_valid) begin
-      dc_i <= dc_i + (11+LEAK_BITS)'($signed(smp_i));
-      dc_q <= dc_q + (11+LEAK_BITS)'($signed(smp_q));
+      dc_i <= dc_i + step_i;
+      dc_q <= dc_q + step_q;
     end
   end
 

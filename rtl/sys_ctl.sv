@@ -111,20 +111,22 @@ module sys_ctl (
   // Hold a frame under rst_n in reset until spi_cs_n rises
   // rst_n low inside a frame sets the flag at once, and only clk clears it,
   // after spi_cs_n is seen high, so the frame reset is released by the fall
-  // of spi_cs_n alone and never by rst_n. The synchronizer has no reset, so
-  // that the flag is clear by the end of rst_n whenever spi_cs_n was high.
+  // of spi_cs_n alone and never by rst_n. The set also clears the
+  // synchronizer, which may still show spi_cs_n high from before its fall.
+  // The synchronizer runs while spi_cs_n is high, so the flag is clear by
+  // the end of rst_n whenever spi_cs_n was high.
   logic deselected;
   logic frame_lost_set_n;
   logic frame_lost;
 
+  assign frame_lost_set_n = rst_n || (spi_cs_n && !test_mode);
+
   sync_bit u_select_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (frame_lost_set_n),
     .d     (spi_cs_n),
     .q     (deselected)
   );
-
-  assign frame_lost_set_n = rst_n || (spi_cs_n && !test_mode);
 
   always_ff @(posedge clk or negedge frame_lost_set_n) begin
     if (!frame_lost_set_n) begin

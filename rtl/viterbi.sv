@@ -12,6 +12,7 @@ module viterbi (
   input  logic [3:0] vit_soft1,
   input  logic [1:0] vit_erase,
   input  logic       vit_frame_start,
+  input  logic       decoding,
 
   output logic       byte_valid,
   output logic [7:0] byte_data,
@@ -345,6 +346,14 @@ module viterbi (
         frame_pending <= 1'b1;
         frame_addr    <= step_addr;
       end else if (frame_bit) begin
+        frame_pending <= 1'b0;
+      end
+
+      // Drop the byte alignment while the decoders are stopped, so that no
+      // byte leaves before the next start's first frame bit, as after a reset
+      if (!decoding) begin
+        aligned       <= 1'b0;
+        pack_count    <= 3'd0;
         frame_pending <= 1'b0;
       end
     end

@@ -116,8 +116,8 @@ reason = "spi_cs_n brought to clk, where it clears the lost-frame flag"
 scheme = "other"
 modes = ["func", "bist"]
 from = ["rst_n", "spi_cs_n"]
-to = ["u_core.u_sys_ctl.frame_lost"]
-reason = "The lost-frame flag is set asynchronously while rst_n and spi_cs_n are both low, and only its clear is clocked, by the synchronized spi_cs_n. Neither input is sampled by it, so setting it at any time is safe."
+to = ["u_core.u_sys_ctl.frame_lost", "u_core.u_sys_ctl.u_select_sync.meta", "u_core.u_sys_ctl.deselected"]
+reason = "While rst_n and spi_cs_n are both low, the lost-frame flag is set and both stages of the spi_cs_n synchronizer are cleared, asynchronously. Only the flag's clear is clocked, by the synchronized spi_cs_n, which stays low until spi_cs_n is seen high again. At the release the second stage takes the cleared first stage and the flag stays set, so neither changes, and the first stage samples spi_cs_n as a synchronizer does. The set and its release may therefore come at any time."
 
 [[crossing]]
 scheme = "other"

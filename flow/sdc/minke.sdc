@@ -131,9 +131,9 @@ if {!$test_modes} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
   # spi_cs_n into clk
-  # The select level sets the lost-frame flag and crosses a synchronizer on
-  # clk, so it needs only a bound: the port's 45 ns budget plus one core
-  # clock period.
+  # The select level sets the lost-frame flag, clears the synchronizer that
+  # brings it to clk and crosses that synchronizer, so it needs only a
+  # bound: the port's 45 ns budget plus one core clock period.
   set_max_delay 56.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
   set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
 
