@@ -92,17 +92,17 @@
     "seconds": 120,
     "plusargs": [
       "+test=workload",
-      "+test=offset2,qpsk_r23",
+      "+test=layer_change_b,offset2,qpsk_r23",
       "+test=qam16_r78",
-      "+test=window_move",
+      "+test=layer_change_a,window_move",
       "+test=window_move +case=tmcc_move",
-      "+test=qam16_r34,qam16_r34_low_snr",
+      "+test=silence,qam16_r34,qam16_r34_low_snr",
       "+test=sfo_plus,sfo_minus",
       "+test=tmcc_notch,echo_strong",
       "+test=frame_two",
-      "+test=reset_pin,unsupported",
-      "+test=reset_core,reset_sample",
-      "+test=meet,bist"
+      "+test=reset_pin,unsupported,frame_at_reset",
+      "+test=reset_core,reset_sample,window_guard,acquire_settle",
+      "+test=meet,bist,bist_stop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,6 +11,7 @@ import numpy as np
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import channel
+import fec
 import receiver
 import tables as t
 import transmitter
@@ -78,6 +79,40 @@ CASES = {
     "frame_two": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
                       taps=[(0, 1.0), (3, 0.45 * np.exp(0.7j))], offset=0.0, sfo_ppm=0.0,
                       symbols=248, min_packets=160, seed=35),
+    # The broadcast takes the layer of change from the second frame start of
+    # the stream on, as a layer change that the host follows with a write of
+    # LAYER_MANUAL.
+    "layer_change_a": dict(guard="1/32", modulation="16QAM", rate="2/3", snr_db=30.0,
+                           taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, change=("QPSK", "1/2"),
+                           symbols=308, min_packets=0, seed=61),
+    "layer_change_b": dict(guard="1/32", modulation="QPSK", rate="1/2", snr_db=30.0,
+                           taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, change=("16QAM", "1/2"),
+                           symbols=276, min_packets=0, seed=62),
+    # The ADC codes are 0 from position 60 of the first frame to position 20
+    # of the third. The silent samples are left out of the file and the
+    # testbench sends them.
+    "silence": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
+                    taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, silence=(60, 2 * 204 + 20),
+                    symbols=670, min_packets=0, seed=63),
+    # One clean path in a file of whole symbols, which the testbench loops
+    # for as long as it needs a steady signal.
+    "window_quarter": dict(guard="1/4", modulation="QPSK", rate="2/3", snr_db=60.0,
+                           taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, loop=True,
+                           symbols=8, min_packets=0, seed=71),
+    "window_eighth": dict(guard="1/8", modulation="QPSK", rate="2/3", snr_db=60.0,
+                          taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, loop=True,
+                          symbols=8, min_packets=0, seed=72),
+    # The testbench sets the level of these two and adds the DC offset. The
+    # level of acquire_agc follows agc_pwm through the tuner's gain, which
+    # spans tuner_range_db and gives level_codes at AGC_LEVEL 0x800.
+    "acquire_agc": dict(guard="1/16", modulation="QPSK", rate="3/4", snr_db=60.0,
+                        taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, first_frame_symbol=170,
+                        level_codes=16, tuner_range_db=40,
+                        symbols=130, min_packets=2, seed=73),
+    "acquire_dc": dict(guard="1/32", modulation="16QAM", rate="3/4", snr_db=30.0,
+                       taps=[(0, 1.0)], offset=0.297, sfo_ppm=-18.3, first_frame_symbol=174,
+                       level_codes=56, dc_i=-8, dc_q=-73,
+                       symbols=92, min_packets=2, seed=74),
 }
 
 
@@ -89,13 +124,119 @@ def first_decodable_packet():
     return (first + 1) // 204
 
 
-def chip_packets(case, layer):
-    """Packets that the chip delivers within the case, by the latencies above."""
+class LayerChange(transmitter.Transmitter):
+    """Transmitter whose layer changes at the start of frame 1
+
+    The TS, the energy dispersal, the byte interleaver and the inner coder
+    run on across the change, while the puncturing and the mapping follow
+    each frame's layer. The last cells of frame 0 carry bits of frame 1's
+    coded stream through the bit interleaver, so the first 120 cells of
+    frame 1 mix both layers in a receiver's delay lines.
+    """
+
+    def __init__(self, before, after, first_symbol, symbols):
+        self.layers = (before, after)
+        super().__init__(before, first_symbol, symbols)
+
+    def frame_layer(self, frame):
+        return self.layers[1] if frame >= 1 else self.layers[0]
+
+    def frame_byte(self, frame):
+        before, after = self.layers
+        if frame <= 1:
+            return frame * before.frame_bytes
+        return before.frame_bytes + (frame - 1) * after.frame_bytes
+
+    def symbol_byte(self, symbol):
+        frame = symbol // t.SYMBOLS_PER_FRAME
+        layer = self.frame_layer(frame)
+        return self.frame_byte(frame) + (symbol - frame * t.SYMBOLS_PER_FRAME) * layer.frame_bytes // t.SYMBOLS_PER_FRAME
+
+    def _build_streams(self, first_frame):
+        cells_per_frame = t.NUM_DATA * t.SYMBOLS_PER_FRAME
+        last_frame = (self.first_symbol + self.symbols) // t.SYMBOLS_PER_FRAME + 2
+        start_byte = self.frame_byte(first_frame)
+        end_byte = self.frame_byte(last_frame + 1)
+        self.byte_origin = start_byte
+        last_layer = self.frame_layer(last_frame)
+        carried_low = self.symbol_byte(self.first_symbol)
+        carried_high = self.symbol_byte(self.first_symbol + self.symbols) + 120 * last_layer.bits + t.BYTE_TOTAL_DELAY
+        self.carried = range((carried_low + 1) // 204, (carried_high + 1) // 204 + 1)
+
+        # Place packets on one byte axis across the change
+        plain = np.zeros(end_byte - start_byte, dtype=np.uint8)
+        self.packets = {}
+        packet = -(-(start_byte + 1) // 204)
+        self.first_packet = packet
+        while 204 * packet - 1 + 204 <= end_byte:
+            data = transmitter.ts_packet((packet - self.carried.start) & 0xFFFFFFFF)
+            begin = 204 * packet - 1 - start_byte
+            plain[begin:begin + 204] = data + fec.rs_encode(data)
+            self.packets[packet] = data
+            packet += 1
+
+        # Scramble each frame from its own register load
+        longest = max(layer.frame_bytes for layer in self.layers)
+        prbs = fec.energy_prbs_bytes(longest)
+        scrambled = plain.copy()
+        for frame in range(first_frame, last_frame + 1):
+            begin = self.frame_byte(frame) - start_byte
+            length = self.frame_layer(frame).frame_bytes
+            mask = prbs[:length].copy()
+            mask[203::204] = 0
+            scrambled[begin:begin + length] ^= mask
+        self.scrambled = scrambled
+
+        # Interleave bytes, reading ahead by the receiver's share
+        positions = np.arange(start_byte, end_byte - t.BYTE_TOTAL_DELAY)
+        source = positions + t.BYTE_TOTAL_DELAY - (positions % t.BYTE_BRANCHES) * t.BYTE_UNIT * t.BYTE_BRANCHES
+        bits = np.unpackbits(scrambled[source - start_byte])
+
+        # Encode once in each rate, then cut each frame from its own rate
+        encoded = {}
+        for layer in self.layers:
+            if layer.rate not in encoded:
+                encoded[layer.rate] = fec.conv_encode(bits, layer.rate)
+        self.coded_frames = {}
+        for frame in range(first_frame, last_frame + 1):
+            layer = self.frame_layer(frame)
+            numerator, denominator = (int(v) for v in layer.rate.split("/"))
+            first_bit = 8 * (self.frame_byte(frame) - start_byte)
+            assert first_bit % numerator == 0
+            begin = first_bit // numerator * denominator
+            coded = encoded[layer.rate][begin:begin + cells_per_frame * layer.bits]
+            self.coded_frames[frame] = coded
+
+    def cell_bits(self, cell):
+        cells_per_frame = t.NUM_DATA * t.SYMBOLS_PER_FRAME
+        layer = self.frame_layer(cell // cells_per_frame)
+        out = []
+        for i, delay in enumerate(t.BIT_DELAY[layer.modulation]):
+            source = cell + 120 - delay
+            frame = source // cells_per_frame
+            out.append(int(self.coded_frames[frame][(source - frame * cells_per_frame) * layer.bits + i]))
+        return out
+
+    def carriers(self, symbol, tmcc_state):
+        self.layer = self.frame_layer(symbol // t.SYMBOLS_PER_FRAME)
+        return super().carriers(symbol, tmcc_state)
+
+
+def chip_packets(case, layer, tx=None):
+    """Packets that the chip delivers within the case, by the latencies above.
+
+    After a layer change they are counted over both layers, and after a
+    silence from the frame in which the decoders start again.
+    """
     numerator, denominator = (int(v) for v in case["rate"].split("/"))
     bytes_per_symbol = t.NUM_DATA * layer.bits * numerator // denominator // 8
-    frame_start = t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL
+    frame_start = t.SYMBOLS_PER_FRAME - case.get("first_frame_symbol", FIRST_FRAME_SYMBOL)
+    if "silence" in case:
+        frame_start += (case["silence"][1] // t.SYMBOLS_PER_FRAME + 1) * t.SYMBOLS_PER_FRAME
     symbols = case["symbols"] - frame_start - CHIP_LATENCY_SYMBOLS
     available = symbols * bytes_per_symbol - 8
+    if "change" in case:
+        available = tx.symbol_byte(symbols) - 8
     first = 204 * first_decodable_packet() - 1
     return max(0, (available - first) // 204)
 
@@ -116,13 +257,30 @@ def write_case(directory, case, layer, tx, i, q):
         ("snr_db", f"{case['snr_db']:.1f}"),
         ("offset_carriers", f"{case['offset']:.3f}"),
         ("sfo_ppm", f"{case['sfo_ppm']:.1f}"),
-        ("first_frame_symbol", FIRST_FRAME_SYMBOL),
+        ("first_frame_symbol", case.get("first_frame_symbol", FIRST_FRAME_SYMBOL)),
         ("symbols", case["symbols"]),
         ("samples", len(i)),
         ("ts_packets", len(tx.carried)),
-        ("packets", chip_packets(case, layer)),
+        ("packets", chip_packets(case, layer, tx)),
         ("first_packet_sequence", first_decodable_packet() - tx.carried.start),
+        ("frame_packets", layer.packets_per_frame),
     ]
+    if "change" in case:
+        params += [
+            ("change_modulation", MODULATION_CODE[case["change"][0]]),
+            ("change_rate", RATE_CODE[case["change"][1]]),
+            ("change_symbol", 2 * t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL),
+            ("change_frame_packets", tx.frame_layer(1).packets_per_frame),
+        ]
+    if "silence" in case:
+        symbol_length = t.FFT_SIZE + t.GUARD_SAMPLES[case["guard"]]
+        begin, end = ((t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL + position) * symbol_length
+                      for position in case["silence"])
+        params += [("silence_start", begin), ("silence_samples", end - begin)]
+    if "level_codes" in case:
+        rms = np.sqrt(np.mean(i.astype(float) ** 2 + q.astype(float) ** 2) / 2)
+        params.append(("rms_codes", f"{rms:.1f}"))
+    params += [(key, case[key]) for key in ("level_codes", "tuner_range_db", "dc_i", "dc_q") if key in case]
     with open(os.path.join(directory, "params.txt"), "w") as handle:
         for key, value in params:
             handle.write(f"{key} {value}\n")
@@ -143,12 +301,19 @@ def run(name, write=None, decode=True, stored=None):
     start = time.time()
     guard = t.GUARD_SAMPLES[case["guard"]]
     layer = transmitter.Layer(case["modulation"], case["rate"], case.get("interleave", 0))
-    first = FIRST_FRAME_SYMBOL - t.SYMBOLS_PER_FRAME
+    first_frame_symbol = case.get("first_frame_symbol", FIRST_FRAME_SYMBOL)
+    first = first_frame_symbol - t.SYMBOLS_PER_FRAME
     print(f"case {name}: {case['modulation']} {case['rate']}, guard {case['guard']}, "
-          f"{case['symbols']} symbols from frame symbol {FIRST_FRAME_SYMBOL}")
+          f"{case['symbols']} symbols from frame symbol {first_frame_symbol}")
 
     # Transmit
-    tx = transmitter.Transmitter(layer, first, case["symbols"])
+    if "change" in case:
+        after = transmitter.Layer(*case["change"], case.get("interleave", 0))
+        tx = LayerChange(layer, after, first, case["symbols"])
+        print(f"transmit: {after.modulation} {after.rate} from the frame start at symbol "
+              f"{t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL + t.SYMBOLS_PER_FRAME} of the stream")
+    else:
+        tx = transmitter.Transmitter(layer, first, case["symbols"])
     carriers = tx.all_carriers()
     print(f"transmit: {len(tx.carried)} packets carried, {layer.packets_per_frame} a frame")
     fields = transmitter.tmcc_decode(transmitter.tmcc_frame_bits(0, layer))
@@ -158,7 +323,13 @@ def run(name, write=None, decode=True, stored=None):
         return False
 
     # Pass the channel and the ADC
+    # A looped case holds whole symbols, so its waveform is made one symbol
+    # longer and cut after the last sample of the last.
+    if case.get("loop"):
+        carriers = np.concatenate((carriers, carriers[:1]))
     waveform = channel.ofdm_waveform(carriers, guard, case["taps"], case["sfo_ppm"])
+    if case.get("loop"):
+        waveform = waveform[:case["symbols"] * (t.FFT_SIZE + guard)]
     noisy = channel.apply_channel(waveform, case["snr_db"], case["offset"], case["seed"])
     i, q = channel.adc(noisy)
     sent = {packet - tx.carried.start: tx.packets[packet] for packet in tx.carried}
@@ -169,9 +340,20 @@ def run(name, write=None, decode=True, stored=None):
     rms = np.sqrt(np.mean(i.astype(float) ** 2))
     clipped = np.mean((np.abs(i) >= 511) | (np.abs(q) >= 511))
     print(f"channel: {len(i)} samples, I rms {rms:.1f} LSB, clipped {clipped:.2e}")
+    if "silence" in case:
+        frame_start = t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL
+        symbol_length = t.FFT_SIZE + guard
+        begin, end = ((frame_start + position) * symbol_length for position in case["silence"])
+        print(f"silence: samples {begin} to {end - 1} left out for the testbench to send as 0")
+        i = np.concatenate((i[:begin], i[end:]))
+        q = np.concatenate((q[:begin], q[end:]))
     if write:
         write_case(write, case, layer, tx, i, q)
     if not decode:
+        return True
+    if "change" in case or "silence" in case:
+        print(f"receive: not run, the model's receiver takes one layer and an unbroken signal")
+        print(f"WRITTEN {name}, not decoded ({time.time() - start:.1f} s)")
         return True
 
     # Receive

@@ -1454,6 +1454,440 @@ module minke_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Layer change, restart, BIST stop and frames at the rise of rst_n
+  //--------------------------------------------------------------------------
+
+  localparam string RULE_LAYER_CHANGE =
+    "interface specification, Operation: a change of the layer in use takes effect at a frame start";
+  localparam string RULE_RESTART =
+    "interface specification, Operation: the first packet is the one whose sync byte is byte 2,447 of the first decoded frame";
+  localparam string RULE_BIST_STOP =
+    "interface specification, Where requests meet: BIST_SELECT written 0 while BIST runs keeps the bits of the macros already tested";
+  localparam string RULE_FRAME_IN_RESET =
+    "interface specification, SPI frames and rst_n: a frame is lost if rst_n is low between the fall and the rise of spi_cs_n";
+
+  // CONTROL = 0 this many cycles after START lands 25,000 cycles into the
+  // fourth group, after its 512x32, 256x64, 256x16 and 1024x16 runs
+  localparam int BIST_STOP_CYCLES = 148168;
+  localparam logic [15:0] BIST_PASS_AT_STOP = 16'h3F9F;
+
+  // symbols of the stream before the first frame start
+  function automatic int frame_offset();
+    return (204 - first_frame_symbol) % 204;
+  endfunction
+
+  // LAYER_MANUAL written inside frame 1 for a broadcast that changes layer at
+  // frame 2. Frame 1 must be delivered whole. In frame 2 only the packets
+  // that its first 120 cells reach may be flagged, which are those before
+  // the one whose sync byte is byte 2,447, as after a start.
+  task automatic run_layer_change(int position);
+    int change_code = param_int("change_modulation", 0) | (param_int("change_rate", 0) << 2);
+    int first_sequence = param_int("first_packet_sequence", 0);
+    int straddling;
+    int needed;
+
+    // expected packets of ts.hex: the one that starts in frame 1's last byte
+    // and the 11 after it carry bytes of frame 2's first 120 cells
+    straddling = first_sequence - 11 + param_int("frame_packets", 0) - 1;
+    needed = straddling + 14;
+    if (needed > receiver.expected_packets)
+      fail($sformatf("%s holds %0d packets, %0d needed", case_name, receiver.expected_packets, needed));
+    bring_up(1);
+    start_samples();
+    poll_until_status(16'h0001, 30.0 * symbol_samples * 16 * adc_period, "TIMING_LOCK");
+    poll_until_status(16'h0027, 60.0 * symbol_samples * 16 * adc_period, "FRAME_LOCK and DECODING");
+    if (source.symbols >= frame_offset() + 204)
+      fail($sformatf("FRAME_LOCK after %0d symbols, not in the first frame", source.symbols));
+
+    // write the broadcast's next layer inside frame 1
+    while (source.symbols < frame_offset() + position)
+      poll();
+    rule = RULE_LAYER_CHANGE;
+    receiver.err_first = straddling;
+    receiver.err_last = straddling + 11;
+    write_reg(LAYER_MANUAL, 16'(change_code));
+    $display("[%0t] LAYER_MANUAL 0x%04h written at frame 1 position %0d, expected packets %0d to %0d may be flagged",
+             $time, change_code, source.symbols - frame_offset(), straddling, straddling + 11);
+
+    // every packet in order up to two past the window
+    while (receiver.first_index < 0 || receiver.first_index + receiver.matched + receiver.flagged < needed) begin
+      poll();
+      if (source.finished && $realtime > source.last_strobe + 4.0 * symbol_samples * 16 * adc_period)
+        fail($sformatf("stream ended after %0d packets in order (%0d flagged), expected packets up to %0d",
+                       receiver.matched + receiver.flagged, receiver.flagged, needed - 1));
+    end
+    if (receiver.first_index != first_sequence)
+      fail($sformatf("first packet delivered is number %0d of the stream, expected %0d", receiver.first_index,
+                     first_sequence));
+    $display("[%0t] frame 1 whole, %0d of the packets reached by frame 2's first 120 cells flagged, %0d in order",
+             $time, receiver.flagged, receiver.matched + receiver.flagged);
+    expect_reg(LAYER_ACTIVE, 16'hFFFF, 16'h8000 | 16'(change_code), "LAYER_ACTIVE in frame 2");
+    rule = "";
+    receiver.err_first = -1;
+    receiver.err_last = -1;
+    check_samples_final();
+    finish_checks();
+    pass();
+  endtask
+
+  // ADC codes 0 until FRAME_LOCK and DECODING have fallen, then the signal
+  // again. The restart without a reset must deliver the same first packet as
+  // a start after a reset.
+  task automatic run_silence();
+    int frames;
+    int expected;
+    int needed = 3;
+
+    source.silence_start = param_int("silence_start", 0);
+    source.silence_samples = param_int("silence_samples", 0);
+    if (source.silence_samples == 0)
+      fail($sformatf("%s/params.txt gives no silence", case_name));
+    bring_up(1);
+    start_samples();
+    poll_until_status(16'h0001, 30.0 * symbol_samples * 16 * adc_period, "TIMING_LOCK");
+    poll_until_status(16'h0027, 60.0 * symbol_samples * 16 * adc_period, "FRAME_LOCK and DECODING");
+
+    // packets of the first start, until the silence begins
+    while (source.sent < source.silence_start)
+      poll();
+    if (receiver.matched < 1 || receiver.first_index != param_int("first_packet_sequence", 0))
+      fail($sformatf("first start: %0d packets matched from number %0d, expected some from %0d", receiver.matched,
+                     receiver.first_index, param_int("first_packet_sequence", 0)));
+    $display("[%0t] %0d packets before the silence, from number %0d", $time, receiver.matched, receiver.first_index);
+
+    // take the packets of the silence unchecked
+    receiver.compare = 0;
+    receiver.abort_allowed = 1;
+    burst_check = 0;
+    while (status[2]) begin
+      if (source.finished)
+        fail("FRAME_LOCK did not fall in the silence");
+      poll();
+    end
+    $display("[%0t] FRAME_LOCK fell %0d symbols into the silence", $time, source.symbols - source.silence_start / symbol_samples);
+    while (status[5]) begin
+      if (source.finished)
+        fail("DECODING did not fall after the silence began");
+      poll();
+    end
+    while (!status[2]) begin
+      if (source.finished)
+        fail("FRAME_LOCK not set again after the silence");
+      poll();
+    end
+
+    // the frame in which FRAME_LOCK returned is the new first decoded frame
+    frames = (int'(source.symbols) - frame_offset()) / 204;
+    expected = param_int("first_packet_sequence", 0) + frames * param_int("frame_packets", 0);
+    $display("[%0t] FRAME_LOCK again in frame %0d, first packet expected: number %0d", $time, frames + 1, expected);
+    rule = RULE_RESTART;
+    receiver.resync();
+    receiver.received = 0;
+    receiver.errored = 0;
+    receiver.matched = 0;
+    receiver.skipped = 0;
+    receiver.first_index = -1;
+    receiver.compare = 1;
+    receiver.abort_allowed = 0;
+    burst_check = 1;
+    while (receiver.matched < needed) begin
+      if (receiver.received > 0 && receiver.first_index < 0)
+        break;
+      if (source.finished && $realtime > source.last_strobe + 4.0 * symbol_samples * 16 * adc_period)
+        fail($sformatf("%0d packets after the restart, %0d matched, %0d needed", receiver.received,
+                       receiver.matched, needed));
+      poll();
+    end
+    if (receiver.first_index != expected || receiver.received != receiver.matched)
+      fail($sformatf("after the restart in frame %0d the first packet is %s, expected number %0d (%0d packets, %0d with ts_err)",
+                     frames + 1, receiver.first_index < 0 ? "not in the stream" : $sformatf("number %0d", receiver.first_index),
+                     expected, receiver.received, receiver.errored));
+    $display("[%0t] restart: first packet number %0d, %0d in order", $time, receiver.first_index, receiver.matched);
+    rule = "";
+    source.silence_samples = 0;
+    check_samples_final();
+    finish_checks();
+    pass();
+  endtask
+
+  // BIST stopped in its fourth group keeps the results of the first three
+  // groups and of the macros of the fourth that have finished
+  task automatic run_bist_stop();
+    realtime start;
+    realtime frame_end;
+
+    bring_up(1);
+    write_reg(CONTROL, BIST_SELECT);
+    core_in_reset = 1;
+    receiver.abort_allowed = 1;
+    write_reg(BIST_CONTROL, 16'h0001);
+    start = host.last_rise;
+    expect_reg(BIST_STATUS, 16'h0003, 16'h0001, "BIST_STATUS after START");
+
+    // place the last spi_sclk edge of the stop the given cycles after START's
+    frame_end = start + BIST_STOP_CYCLES * period_ns;
+    #(frame_end - 3150.0 - $realtime);
+    write_reg(CONTROL, 16'h0000);
+    if (host.last_rise - frame_end > 0.01 || frame_end - host.last_rise > 0.01)
+      fail($sformatf("BIST stop frame ended at %s, aimed at %s", ns(host.last_rise), ns(frame_end)));
+    core_in_reset = 0;
+    $display("[%0t] BIST stopped %0d cycles after START", $time, BIST_STOP_CYCLES);
+    rule = RULE_BIST_STOP;
+    expect_reg(BIST_STATUS, 16'h0003, 16'h0000, "BIST_STATUS after a stop in the fourth group");
+    expect_reg(BIST_PASS, 16'hFFFF, BIST_PASS_AT_STOP, "BIST_PASS after a stop in the fourth group");
+    expect_reg(BIST_FAIL, 16'hFFFF, 16'h0000, "BIST_FAIL after a stop in the fourth group");
+    rule = "";
+    receiver.abort_allowed = 0;
+    pass();
+  endtask
+
+  // one frame with spi_cs_n 'offset' after the rise of rst_n, which ends 11
+  // clk cycles of reset that rose 'phase' clk periods after a clk edge
+  bit miso_low = 0;
+
+  always @(posedge spi_miso)
+    if (miso_low)
+      fail("spi_miso high in a frame begun while rst_n was low");
+
+  task automatic frame_at_rise(input logic [31:0] tx, input realtime offset, input real phase,
+                               output logic [31:0] rx);
+    host.idle_gap();
+    @(posedge clk);
+    #(phase * period_ns);
+    fork
+      begin
+        hold_reset(11 * period_ns);
+        release_reset();
+      end
+      begin
+        #(11 * period_ns + offset);
+        miso_low = offset < 0;
+        host.transfer(tx, rx, 32, offset < 0 ? 85.0 - offset : 85.0);
+        miso_low = 0;
+      end
+    join
+    samples_check = 0;
+  endtask
+
+  task automatic run_frame_at_reset();
+    real phases_of_clk[3] = '{0.1, 0.5, 0.9};
+    logic [31:0] rx;
+
+    bring_up(1);
+    foreach (phases_of_clk[i]) begin
+      $display("[%0t] spi_cs_n 2 ns before the rise of rst_n, %0.1f clk periods after a clk edge", $time,
+               phases_of_clk[i]);
+      rule = RULE_FRAME_IN_RESET;
+
+      // a read of VERSION is lost
+      frame_at_rise({1'b1, VERSION, 24'h000000}, -2.0, phases_of_clk[i], rx);
+      if (rx != 0)
+        fail($sformatf("read of VERSION begun 2 ns before the rise of rst_n returned 0x%08h", rx));
+
+      // a write of AGC_CONFIG is lost
+      frame_at_rise({1'b0, AGC_CONFIG, 8'h00, 16'h1155}, -2.0, phases_of_clk[i], rx);
+      expect_reg(AGC_CONFIG, 16'hFFFF, 16'h2200, "AGC_CONFIG after a write begun 2 ns before the rise of rst_n");
+      expect_reg(ACCESS, 16'hFFFF, 16'h0000, "ACCESS after a frame lost to rst_n");
+      rule = "";
+
+      // frames 2 ns after the rise are accepted
+      frame_at_rise({1'b1, VERSION, 24'h000000}, 2.0, phases_of_clk[i], rx);
+      if (rx != 32'h00010100)
+        fail($sformatf("read of VERSION begun 2 ns after the rise of rst_n returned 0x%08h", rx));
+      frame_at_rise({1'b0, AGC_CONFIG, 8'h00, 16'h1156}, 2.0, phases_of_clk[i], rx);
+      expect_reg(AGC_CONFIG, 16'hFFFF, 16'h1156, "AGC_CONFIG written 2 ns after the rise of rst_n");
+    end
+    write_reg(AGC_CONFIG, 16'h2200);
+    pass();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Window end and acquisition on a settling input
+  //--------------------------------------------------------------------------
+
+  localparam string RULE_WINDOW_END =
+    "interface specification, Operation: on a channel of one path the FFT window ends with the symbol's last sample";
+  localparam string RULE_ACQUIRE =
+    "integration notes, Reset, step 4: after MODE.GUARD is written the core acquires";
+
+  // symbol ends checked on each looped case
+  localparam int WINDOW_CHECKS = 24;
+
+  // time constant of the tuner's RC filter on agc_pwm
+  localparam real TUNER_TAU_NS = 100000.0;
+
+  // watchdog time of the tests that load their own cases, in symbols of 640 samples
+  int own_case_symbols = 0;
+
+  // Tuner gain, spanning tuner_range_db over the pulse density of agc_pwm
+  // and giving tuner_scale at a density of 1/2
+  bit tuner_on = 0;
+  real tuner_density = 0.5;
+  real tuner_scale = 1.0;
+  real tuner_range_db = 40.0;
+
+  always @(posedge clk)
+    if (tuner_on) begin
+      tuner_density += (real'(agc_pwm) - tuner_density) * period_ns / TUNER_TAU_NS;
+      if (clk_cycles % 16 == 0)
+        source.gain = tuner_scale * 10.0 ** (tuner_range_db * (tuner_density - 0.5) / 20.0);
+    end
+
+  // Hold the samples back before and after the last one of the next symbol.
+  // A burst starts one adc_clk period and about 21 clk cycles after the
+  // window's last sample is taken, and a STATUS read lands at least 750 ns
+  // into its frame, so a read during a hold shows whether the window has
+  // ended. The burst of the symbol before has ended by then, because a
+  // symbol is longer than 12,000 cycles at any sample rate of the bench.
+  task automatic check_window_end(int slack);
+    int unsigned start = source.symbols;
+    int unsigned symbol;
+    int unsigned boundary;
+
+    // start from a symbol end, so that the next one is a whole symbol ahead
+    wait (source.symbols != start);
+    symbol = source.pass_symbols + 1;
+    if (source.loop && symbol > case_symbols) begin
+      wait (source.pass_sent < symbol_samples);
+      symbol = 1;
+    end
+    boundary = source.sent - source.pass_sent + source.symbol_boundary(symbol);
+
+    // all but the last sample
+    source.hold_at = boundary - 1 - slack;
+    wait (source.sent == source.hold_at);
+    poll();
+    if (read_lo < source.last_strobe + adc_period + BURST_DELAY_MAX * period_ns)
+      fail("STATUS read too soon after the held sample");
+    if (status[7])
+      fail($sformatf("a burst started with the samples held %0d before the last of symbol %0d, so the FFT window ends early",
+                     1 + slack, source.symbols + 1));
+
+    // up to the last sample
+    source.hold_at = boundary + slack;
+    wait (source.sent == source.hold_at);
+    poll();
+    if (read_lo < source.last_strobe + adc_period + BURST_DELAY_MAX * period_ns)
+      fail("STATUS read too soon after the held sample");
+    if (!status[7])
+      fail($sformatf("no burst with the samples held %0d after the last of symbol %0d, so the FFT window ends late",
+                     slack, source.symbols));
+    source.hold_at = '1;
+    $display("[%0t] window ends with sample %0d, the last of symbol %0d%s", $time, boundary, source.symbols,
+             slack > 0 ? $sformatf(", within %0d", slack) : "");
+  endtask
+
+  // A clean path at guard 1/4 and 1/8, where the window must stay at the
+  // symbol end once the timing is found
+  task automatic run_window_guard();
+    string names[2] = '{"window_quarter", "window_eighth"};
+
+    foreach (names[i]) begin
+      new_phase();
+      if (source.period_ns == 0)
+        source.period_ns = adc_period;
+      switch_case(names[i]);
+      source.loop = 1;
+      early_samples = LATE_SAMPLES;
+      bring_up(1);
+      start_samples();
+      poll_until_status(16'h0001, 30.0 * symbol_samples * 16 * adc_period, "TIMING_LOCK");
+      poll_until_measured_burst("after TIMING_LOCK");
+
+      // every symbol end from here on
+      rule = RULE_WINDOW_END;
+      for (int check = 0; check < WINDOW_CHECKS; check++)
+        check_window_end(0);
+      rule = "";
+      $display("[%0t] %s: window at the symbol end for %0d symbols after TIMING_LOCK", $time, names[i], WINDOW_CHECKS);
+      source.pause();
+      check_samples_final();
+      finish_checks(1);
+    end
+    switch_case("short");
+    source.loop = 1;
+    pass();
+  endtask
+
+  // Play a case from rst_n at its own level and DC offset, through the tuner
+  // when it gives a range. The frame start comes after the level has
+  // settled, so the receiver must lock in the first frame, end the window at
+  // the symbol end, remove the offset and deliver the packets clean.
+  task automatic acquire_case(string name, int packets);
+    int unsigned frame_start;
+    int unsigned reported = 0;
+
+    new_phase();
+    if (source.period_ns == 0)
+      source.period_ns = adc_period;
+    switch_case(name);
+    source.loop = 0;
+    early_samples = LATE_SAMPLES;
+    frame_start = (204 - first_frame_symbol) % 204;
+    bring_up(1);
+    tuner_scale = param_real("level_codes", 0.0) / param_real("rms_codes", 1.0);
+    tuner_range_db = param_real("tuner_range_db", 0.0);
+    tuner_density = 0.5;
+    tuner_on = params.exists("tuner_range_db");
+    source.gain = tuner_scale;
+    source.dc_i = param_int("dc_i", 0);
+    source.dc_q = param_int("dc_q", 0);
+    $display("[%0t] %s: %0.0f codes RMS%s, DC %0d and %0d codes, frame start at symbol %0d", $time, name,
+             param_real("level_codes", 0.0), tuner_on ? " at AGC_LEVEL 0x800" : "", source.dc_i, source.dc_q,
+             frame_start);
+    start_samples();
+
+    // lock and decoding in the first frame
+    rule = RULE_ACQUIRE;
+    while ((status & 16'h0027) != 16'h0027) begin
+      if (source.symbols > frame_start + 40)
+        fail($sformatf("%s: STATUS 0x%04h 40 symbols after the first frame start, expected timing, freq and frame lock and decoding",
+                       name, status));
+      if (source.symbols >= reported + 4) begin
+        reported = source.symbols;
+        $display("[%0t] %s: input %0.0f codes RMS after %0d symbols", $time, name,
+                 param_real("rms_codes", 0.0) * source.gain, source.symbols);
+      end
+      poll();
+    end
+    check_offset();
+    rule = RULE_WINDOW_END;
+    for (int check = 0; check < 4; check++)
+      check_window_end(source.sample_ratio == 1.0 ? 0 : 1);
+
+    // clean packets from the first one
+    rule = RULE_ACQUIRE;
+    while (receiver.matched < packets) begin
+      if (receiver.errored > 0)
+        fail($sformatf("%s: packet with ts_err after acquisition (%0d received)", name, receiver.received));
+      if (source.finished && $realtime > source.last_strobe + 4.0 * symbol_samples * 16 * adc_period)
+        fail($sformatf("%s: %0d packets matched, %0d needed (%0d received)", name, receiver.matched, packets,
+                       receiver.received));
+      poll();
+    end
+    if (packets > 0 && receiver.first_index != param_int("first_packet_sequence", 0))
+      fail($sformatf("%s: first packet delivered is number %0d of the stream, expected %0d", name,
+                     receiver.first_index, param_int("first_packet_sequence", 0)));
+    rule = "";
+    $display("[%0t] %s: locked in the first frame, %0d packets clean", $time, name, receiver.matched);
+    tuner_on = 0;
+    source.gain = 1.0;
+    source.dc_i = 0;
+    source.dc_q = 0;
+    source.pause();
+    check_samples_final();
+    finish_checks();
+  endtask
+
+  task automatic run_acquire_settle();
+    acquire_case("acquire_agc", 1);
+    acquire_case("acquire_dc", 2);
+    switch_case("short");
+    source.loop = 1;
+    pass();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection and watchdog
   //--------------------------------------------------------------------------
 
@@ -1500,6 +1934,115 @@ module minke_tb;
     receiver.abort_allowed = 0;
   endtask
 
+  // Run the tests in processes of their own
+  // The simulator inlines every task into the process that calls it, and one
+  // process with all the tests gives a C++ function that takes the compiler
+  // most of an hour. Each process below is a function of its own.
+  int handed_test = 0;
+
+  task automatic hand_off(int test);
+    handed_test = test;
+    wait (handed_test == 0);
+  endtask
+
+  // test 1
+  initial forever begin
+    wait (handed_test == 1);
+    run_window_guard();
+    handed_test = 0;
+  end
+
+  // test 2
+  initial forever begin
+    wait (handed_test == 2);
+    run_acquire_settle();
+    handed_test = 0;
+  end
+
+  // test 3
+  initial forever begin
+    wait (handed_test == 3);
+    run_layer_change(84);
+    handed_test = 0;
+  end
+
+  // test 4
+  initial forever begin
+    wait (handed_test == 4);
+    run_layer_change(95);
+    handed_test = 0;
+  end
+
+  // test 5
+  initial forever begin
+    wait (handed_test == 5);
+    run_silence();
+    handed_test = 0;
+  end
+
+  // test 6
+  initial forever begin
+    wait (handed_test == 6);
+    run_bist_stop();
+    handed_test = 0;
+  end
+
+  // test 7
+  initial forever begin
+    wait (handed_test == 7);
+    run_frame_at_reset();
+    handed_test = 0;
+  end
+
+  // test 8
+  initial forever begin
+    wait (handed_test == 8);
+    run_offset();
+    handed_test = 0;
+  end
+
+  // test 9
+  initial forever begin
+    wait (handed_test == 9);
+    run_reset_pin();
+    handed_test = 0;
+  end
+
+  // test 10
+  initial forever begin
+    wait (handed_test == 10);
+    run_reset_core();
+    handed_test = 0;
+  end
+
+  // test 11
+  initial forever begin
+    wait (handed_test == 11);
+    run_reset_sample();
+    handed_test = 0;
+  end
+
+  // test 12
+  initial forever begin
+    wait (handed_test == 12);
+    run_meet();
+    handed_test = 0;
+  end
+
+  // test 13
+  initial forever begin
+    wait (handed_test == 13);
+    run_bist();
+    handed_test = 0;
+  end
+
+  // test 14
+  initial forever begin
+    wait (handed_test == 14);
+    run_unsupported();
+    handed_test = 0;
+  end
+
   initial begin
     realtime limit;
     string rest;
@@ -1528,7 +2071,8 @@ module minke_tb;
     foreach (phases[i])
       case (phases[i])
         "workload", "qpsk_r23", "qam16_r78", "offset2", "window_move", "qam16_r34", "qam16_r34_low_snr",
-        "sfo_plus", "sfo_minus", "echo_strong", "frame_two", "tmcc_notch": begin
+        "sfo_plus", "sfo_minus", "echo_strong", "frame_two", "tmcc_notch", "layer_change_a", "layer_change_b",
+        "silence": begin
           if (source.loop)
             fail($sformatf("data test %s cannot follow a looped-case test", phases[i]));
           if (i == 0)
@@ -1536,11 +2080,20 @@ module minke_tb;
         end
         // These runs restart their case file whenever it ends, so their length
         // is set by the run and not by the case.
-        "reset_pin", "reset_core", "reset_sample", "meet", "bist", "unsupported": begin
+        "reset_pin", "reset_core", "reset_sample", "meet", "bist", "unsupported", "bist_stop",
+        "frame_at_reset": begin
           if (i > 0 && case_name != "short")
             fail($sformatf("looped-case test %s cannot follow a data test", phases[i]));
           case_name = "short";
           source.loop = 1;
+        end
+        // These play cases of their own and leave the short case loaded.
+        "window_guard", "acquire_settle": begin
+          if (i > 0 && case_name != "short")
+            fail($sformatf("looped-case test %s cannot follow a data test", phases[i]));
+          case_name = "short";
+          source.loop = 1;
+          own_case_symbols += phases[i] == "window_guard" ? 120 : 240;
         end
         default: fail($sformatf("unknown test %s", phases[i]));
       endcase
@@ -1566,7 +2119,8 @@ module minke_tb;
 
     // watchdog from the length of the case
     limit = phases.size() * ((source.loop ? 80 : case_symbols) + 10) * symbol_samples * 16.0 *
-            (test_name == "workload" ? ADC_PERIOD_REAL : adc_period) + 5e6;
+            (test_name == "workload" ? ADC_PERIOD_REAL : adc_period) +
+            own_case_symbols * 640 * 16.0 * adc_period + 5e6;
     fork
       begin
         #(limit);
@@ -1589,13 +2143,21 @@ module minke_tb;
           run_data(1, 0);
         end
         "qam16_r78": run_data(1, 0, 1);
-        "offset2": run_offset();
-        "reset_pin": run_reset_pin();
-        "reset_core": run_reset_core();
-        "reset_sample": run_reset_sample();
-        "meet": run_meet();
-        "bist": run_bist();
-        "unsupported": run_unsupported();
+        "offset2": hand_off(8);
+        "reset_pin": hand_off(9);
+        "reset_core": hand_off(10);
+        "reset_sample": hand_off(11);
+        "meet": hand_off(12);
+        "bist": hand_off(13);
+        "unsupported": hand_off(14);
+        "window_guard": hand_off(1);
+        "acquire_settle": hand_off(2);
+        // LAYER_MANUAL written at frame 1 positions 84 and 95
+        "layer_change_a": hand_off(3);
+        "layer_change_b": hand_off(4);
+        "silence": hand_off(5);
+        "bist_stop": hand_off(6);
+        "frame_at_reset": hand_off(7);
         default: ;
       endcase
     end

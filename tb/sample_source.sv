@@ -18,6 +18,17 @@ module sample_source (
   int unsigned pass_symbols = 0;
   int report_every = 10;
 
+  // ADC codes 0 in place of file samples, from a count of file samples on
+  int unsigned silence_start = 0;
+  int unsigned silence_samples = 0;
+
+  // level and DC offset of the file samples, and a count of file samples at
+  // which they stop until the count is moved
+  real gain = 1.0;
+  int dc_i = 0;
+  int dc_q = 0;
+  int unsigned hold_at = '1;
+
   // controls
   bit running = 0;
   bit loop = 0;
@@ -119,6 +130,19 @@ module sample_source (
     return count;
   endfunction
 
+  // scale a file sample and add the DC offset, within the ADC's range
+  function automatic logic [19:0] apply_level(logic [19:0] value);
+    int i;
+    int q;
+    if (gain == 1.0 && dc_i == 0 && dc_q == 0)
+      return value;
+    i = int'($floor(real'($signed(value[19:10])) * gain + 0.5)) + dc_i;
+    q = int'($floor(real'($signed(value[9:0])) * gain + 0.5)) + dc_q;
+    i = i > 511 ? 511 : i < -512 ? -512 : i;
+    q = q > 511 ? 511 : q < -512 ? -512 : q;
+    return {10'(i), 10'(q)};
+  endfunction
+
   // A new period takes effect at a rising edge, so the input drive always
   // knows the length of the cycle that it is in.
   realtime cycle_ns = 0;
@@ -181,9 +205,18 @@ module sample_source (
           presented = 1;
           word = last_word ^ 20'h00401;
         end
-        else if (running && !finished && next_sample(word)) begin
+        else if (running && !finished && sent >= silence_start && sent - silence_start < silence_samples) begin
           presented = 1;
           presented_file = 1;
+          word = 0;
+          last_word = word;
+          if (sent == silence_start)
+            $display("[%0t] samples: ADC codes 0 for %0d samples", $time, silence_samples);
+        end
+        else if (running && !finished && sent != hold_at && next_sample(word)) begin
+          presented = 1;
+          presented_file = 1;
+          word = apply_level(word);
           last_word = word;
         end
       end

@@ -22,8 +22,10 @@ module spi_master (
     spi_mosi = 0;
   end
 
-  // one 32-bit frame, cut after 'bits' rising edges when bits < 32
-  task automatic transfer(input logic [31:0] tx, output logic [31:0] rx, input int bits = 32);
+  // one 32-bit frame, cut after 'bits' rising edges when bits < 32, with
+  // 'lead' from the fall of spi_cs_n to the first spi_sclk edge
+  task automatic transfer(input logic [31:0] tx, output logic [31:0] rx, input int bits = 32,
+                          input realtime lead = HALF);
     rx = 0;
 
     // keep the minimum deselect time
@@ -33,7 +35,7 @@ module spi_master (
     spi_cs_n = 0;
     spi_mosi = tx[31];
     frame_start = $realtime;
-    #(HALF);
+    #(lead);
     for (int i = 31; i >= 32 - bits; i--) begin
       spi_sclk = 1;
       rx[i] = spi_miso;

@@ -16,6 +16,12 @@ module ts_receiver (
   bit checking = 0;
   bit abort_allowed = 0;
 
+  // packets taken without a compare, and expected packets allowed ts_err
+  bit compare = 1;
+  int err_first = -1;
+  int err_last = -1;
+  int flagged = 0;
+
   // expected stream
   byte unsigned expected[$];
   int expected_packets = 0;
@@ -86,6 +92,8 @@ module ts_receiver (
     last_packet_end = $realtime;
     if (packet_err)
       errored++;
+    if (!compare)
+      return;
     if (candidates.size() == 0) begin
       for (int p = 0; p < expected_packets; p++)
         if (same(p))
@@ -102,6 +110,13 @@ module ts_receiver (
       first_match_time = $realtime;
       first_index = candidates[0] - 1;
       $display("[%0t] ts: packet %0d matches expected packet %0d, %0d skipped before it", $time, received, candidates[0] - 1, skipped);
+      return;
+    end
+    if (packet_err && candidates[0] >= err_first && candidates[0] <= err_last) begin
+      foreach (candidates[c])
+        candidates[c]++;
+      flagged++;
+      $display("[%0t] ts: packet %0d (expected packet %0d) has ts_err, allowed", $time, received, candidates[0] - 1);
       return;
     end
     foreach (candidates[c])
