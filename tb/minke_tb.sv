@@ -1945,98 +1945,98 @@ module minke_tb;
     wait (handed_test == 0);
   endtask
 
-  // test 1
+  // window_guard
   initial forever begin
     wait (handed_test == 1);
     run_window_guard();
     handed_test = 0;
   end
 
-  // test 2
+  // acquire_settle
   initial forever begin
     wait (handed_test == 2);
     run_acquire_settle();
     handed_test = 0;
   end
 
-  // test 3
+  // layer_change_a
   initial forever begin
     wait (handed_test == 3);
     run_layer_change(84);
     handed_test = 0;
   end
 
-  // test 4
+  // layer_change_b
   initial forever begin
     wait (handed_test == 4);
     run_layer_change(95);
     handed_test = 0;
   end
 
-  // test 5
+  // silence
   initial forever begin
     wait (handed_test == 5);
     run_silence();
     handed_test = 0;
   end
 
-  // test 6
+  // bist_stop
   initial forever begin
     wait (handed_test == 6);
     run_bist_stop();
     handed_test = 0;
   end
 
-  // test 7
+  // frame_at_reset
   initial forever begin
     wait (handed_test == 7);
     run_frame_at_reset();
     handed_test = 0;
   end
 
-  // test 8
+  // offset2
   initial forever begin
     wait (handed_test == 8);
     run_offset();
     handed_test = 0;
   end
 
-  // test 9
+  // reset_pin
   initial forever begin
     wait (handed_test == 9);
     run_reset_pin();
     handed_test = 0;
   end
 
-  // test 10
+  // reset_core
   initial forever begin
     wait (handed_test == 10);
     run_reset_core();
     handed_test = 0;
   end
 
-  // test 11
+  // reset_sample
   initial forever begin
     wait (handed_test == 11);
     run_reset_sample();
     handed_test = 0;
   end
 
-  // test 12
+  // meet
   initial forever begin
     wait (handed_test == 12);
     run_meet();
     handed_test = 0;
   end
 
-  // test 13
+  // bist
   initial forever begin
     wait (handed_test == 13);
     run_bist();
     handed_test = 0;
   end
 
-  // test 14
+  // unsupported
   initial forever begin
     wait (handed_test == 14);
     run_unsupported();
