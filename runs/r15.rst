@@ -1,0 +1,39 @@
+r15: the repairs of release 1.1 laid out
+========================================
+
+Flow run ``r15`` is ``make route`` in a new build folder of main at commit
+b150d0a, with the SDC and flow of 8928e08 (SPI inputs from the falling edge,
+test-mode hold repair bounded by their window), 8 OpenROAD threads. Its RTL
+carries the repairs F1 to F6 of the design review.
+
+=========================  ===============================================
+stage                      result
+=========================  ===============================================
+synthesis (128 s)          84,638 cells, 73,137 without synthesis
+                           buffers, 1,207,403 um² (``r14``: 84,102)
+placement (gpl 332 s,      WNS +0.302 ns with ideal clocks, on
+detailed 52 s)             ``fill_count[0]`` to ``g_cmac[1].data_sum``
+                           of ``ce_freq_pass`` (``r14``'s RTL in trial
+                           ``spi-input``: +1.042 ns on the same path)
+clock tree (706 s)         WNS +0.059 ns after repair, 998 hold buffers
+                           in ``func`` and 130 in the test modes; macro
+                           offsets by the stage's own figures 0.608
+                           (``fft_ram1``) to 0.903 ns (``fft_ram0``),
+                           which the electrical ECO trims
+global route (694 s)       no overflow; WNS -0.551 ns before repair and
+                           +0.066 ns after, hold +0.050 ns
+=========================  ===============================================
+
+The worst path after the tree starts at a ``nand3_1`` that drives 0.09 pF
+(1.10 ns) in the estimator's frequency pass. The RTL of that unit did not
+change, so the placement moved it, and the repair stops at its 0.05 ns
+margin.
+
+At global route the SPI inputs read, in ``func`` at the slow corner:
+
+::
+
+   Endpoint: u_core.u_spi_regs.u_slave.command[0]$_DFFE_PN0P_   0.22   slack (MET)
+   Endpoint: u_core.u_spi_regs.read_addr[0]$_DFFE_PN0P_         0.24   slack (MET)
+   Endpoint: u_core.u_spi_regs.write_data[0]$_DFFE_PN0P_        0.26   slack (MET)
+   Endpoint: u_core.u_spi_regs.u_slave.command[3]$_DFFE_PN0P_   1.12   slack (MET)   (recovery)

@@ -23,7 +23,7 @@ and the fuse keep-out in the south-west corner. Release 1.0's chip
 |---|---|
 | `doc/spec.rst` | units, memories, burst schedule, clocks, resets, modes, pads, floorplan and power grid |
 | `doc/interface.rst` | ports, SPI frame, register map, TS timing and reset behaviour |
-| `doc/design_review.rst` | review findings R1 to R9, C1 to C7 and P1 to P5 with their fixes and tests |
+| `doc/design_review.rst` | review findings R1 to R9, C1 to C7, P1 to P5 and F1 to F7 with their fixes and tests |
 | `doc/integration.rst` | pins and pad order, clocks, port timing, reset sequence, SPI and TS timing, test modes, peak power and grid figures, fuse keep-out |
 | `runs/README.md` | the flow runs that decided something, with their figures |
 
@@ -224,6 +224,31 @@ straps and puts 37 diodes at the address pin groups that `own-antenna`
 marked on `r13`; `make gds views` ran that stage and the ones after it in a
 copy of `r13`'s build folder, since the stage checksums matched the rest.
 On `r14` the main DRC deck has no TM2.bR marker.
+
+## Release 1.2, in work
+
+Main carries repairs of release 1.1 that are not laid out yet, so its RTL and
+constraints are not the ones of the signed-off chip. They are the rows F1 to
+F7 of the design review:
+
+- the FFT window no longer walks early on a clean path at guard 1/8 and 1/4
+  (F1);
+- a layer written inside a frame takes effect at the next frame that
+  starts after it is taken, and the frame in work stays whole (F2);
+- acquisition takes and keeps a timing only where the guard correlation
+  shows, and the DC average settles within 2,048 samples (F3);
+- a restart of decoding without a reset starts the TS as after a reset (F4);
+- a BIST stop keeps the results of finished macros (F5);
+- a frame begun while `rst_n` is low is lost, as the interface states (F6);
+- the SPI inputs are timed from the falling edge of `spi_sclk`, 5 ns before
+  the sampling edge, and the flow bounds the test modes' hold repair so that
+  the window is kept (F7, `runs/spi-input.rst`).
+
+Each repair has a bench test that fails on the RTL of release 1.1 and passes
+on main (`doc/design_review.rst`, rows F1 to F6). Flow run `r15` lays out
+main; its state stands in `runs/README.md`. Until a sign-off run passes on
+it, release 1.1 remains the signed-off chip, and `signoff/pending` lists the
+layout and sign-off of these repairs.
 
 ## Release 1.0
 
