@@ -298,11 +298,15 @@ Open, and released with these misses:
 
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
-- Mutants 3, 7, 21 and 23 survive (26 of 30 are caught, over the 85% needed). Mutant 21 (the estimator's
-  clock-gate enable held on) changes no port. Mutants 3 (`u_tdi.length_next` not reset), 7 (a far trial bin
-  of the offset search) and 23 (one bit of a Viterbi branch difference) have no short case that shows them.
-- The bench runs take 238 s in all in a CI run of commit f04e27a (about 150 s on release 1.0), over the 40 s that
-  keeps gate simulation and mutants quick.
+- Mutants: on main, 25 of 30 of the draw over all modules are caught, under the 85% bar, and the control
+  draw passes (run `ci1` on the tree of 1a4c882). The repairs moved the draw. Mutants 3 (`u_tdi.length_next` not
+  reset), 7 (a far trial bin of the offset search), 23 (the estimator's clock-gate enable held on, which
+  changes no port), 24 (one bit of a Viterbi branch difference) and 26 (one CORDIC step of the TMCC carrier
+  turn reversed after a window move of -1 sample) survive, and none has a short test yet. The miss stands
+  in `signoff/pending` (`minke:mutants:all`), so CI reads it as open. Release 1.1 caught 26 of 30.
+- The bench runs take 1,450 s in all on main (run `ci1`: bench 715 s, coverage 823 s and mutants 4,127 s
+  of wall time, beside a flow run), against 238 s on f04e27a. The new tests each need a frame or more of
+  samples. CI therefore takes well over its 20-minute aim.
 - The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
   not at hand here (specification, Standard and its tables).
