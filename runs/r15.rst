@@ -22,7 +22,13 @@ clock tree (706 s)         WNS +0.059 ns after repair, 998 hold buffers
                            which the electrical ECO trims
 global route (694 s)       no overflow; WNS -0.551 ns before repair and
                            +0.066 ns after, hold +0.050 ns
+detailed route (4,990 s)   0 violations
+route stage (528 s)        WNS +0.275 ns, TNS 0, hold -0.011 ns on the
+                           extracted parasitics, before the ECO stages
 =========================  ===============================================
+
+The ECO stages, the stream-out, the views and the sign-off run had not run
+when this record was written, so nothing on this chip is signed off yet.
 
 The worst path after the tree starts at a ``nand3_1`` that drives 0.09 pF
 (1.10 ns) in the estimator's frequency pass. The RTL of that unit did not
@@ -37,3 +43,5 @@ At global route the SPI inputs read, in ``func`` at the slow corner:
    Endpoint: u_core.u_spi_regs.read_addr[0]$_DFFE_PN0P_         0.24   slack (MET)
    Endpoint: u_core.u_spi_regs.write_data[0]$_DFFE_PN0P_        0.26   slack (MET)
    Endpoint: u_core.u_spi_regs.u_slave.command[3]$_DFFE_PN0P_   1.12   slack (MET)   (recovery)
+
+The placed chip is pictured in ``runs/r15/place.png``.
