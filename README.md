@@ -299,11 +299,25 @@ Open, and released with these misses:
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
 - Mutants: on main, 25 of 30 of the draw over all modules are caught, under the 85% bar, and the control
-  draw passes (run `ci1` on the tree of 1a4c882). The repairs moved the draw. Mutants 3 (`u_tdi.length_next` not
-  reset), 7 (a far trial bin of the offset search), 23 (the estimator's clock-gate enable held on, which
-  changes no port), 24 (one bit of a Viterbi branch difference) and 26 (one CORDIC step of the TMCC carrier
-  turn reversed after a window move of -1 sample) survive, and none has a short test yet. The miss stands
-  in `signoff/pending` (`minke:mutants:all`), so CI reads it as open. Release 1.1 caught 26 of 30.
+  draw passes (run `ci1` on the tree of 1a4c882). The repairs moved the draw, and release 1.1 caught 26
+  of 30. Mutants 3, 7 and 26 were run in the mutant bench of `ci1` with and without the mutant on cases
+  chosen for each, and 23 and 24 were read from the runs of `ci1`. None gave a difference that a rule of
+  the documents forbids, so no test was added. Mutant 3 (`u_tdi.length_next`
+  not reset) changes no port, because the stale length is replaced before the first cell arrives. Mutant 7
+  (one bit of the trial compare of the offset search's run at AC carrier 244) only delays `FREQ_LOCK` by a
+  symbol or two. Mutant 23 (the estimator's clock-gate enable held on) changes only power. Mutant 24 (one
+  bit of a Viterbi branch difference) and mutant 26 (one CORDIC step of the TMCC carrier turn reversed
+  after a window move of +1 sample) change decisions only under noise, and the documents state no
+  decoding threshold or TMCC error rate. The miss stands in `signoff/pending` (`minke:mutants:all`), so CI
+  reads it as open.
+- Gaps that the mutant study showed, not mended:
+  - Every bench case uses an interleave length of 0, so no top-level test decodes with I = 1, 2 or 4.
+  - The specification's Pilot control section says a decision of the offset search is taken every 8
+    symbols, while the RTL decides as soon as a trial reaches 36 votes.
+  - In a probe case at -7.6 carriers (not in the repository), `STATUS` read 0x0082, `FREQ_LOCK` before
+    `TIMING_LOCK`, against the order that the interface specification's Operation section gives.
+  - The unit bench of `pilot_ctl` holds `fe_slip` at 0, so the TMCC turn and its 1-degree rule are not
+    exercised there.
 - The bench runs take 1,450 s in all on main (run `ci1`: bench 715 s, coverage 823 s and mutants 4,127 s
   of wall time, beside a flow run), against 238 s on f04e27a. The new tests each need a frame or more of
   samples. CI therefore takes well over its 20-minute aim.
