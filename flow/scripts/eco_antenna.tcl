@@ -113,6 +113,69 @@ foreach {inst_name pin_name} $diode_pins {
   }
 }
 
+# Split core nets over the fanout limit
+# The resizer's capacitance repair in the electrical ECO pays no heed to
+# fanout: on r15 it left max_cap30776 driving 14 loads against the limit of
+# 8. The driver keeps its seven nearest loads, and the rest go to strong
+# buffers beside them, eight at most each.
+set fanout_limit 8
+set fanout_cell sg13g2_buf_8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set load_count 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr load_count
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+  }
+  if {$load_count <= $fanout_limit || $driver eq "" || $clocked || ![[[$driver getInst] getMaster] isCore]} {
+    continue
+  }
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set driver_box [$driver getBBox]
+  set ranked {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend ranked [list [expr {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])}] $pin]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set moved [lrange $ranked [expr {$fanout_limit - 1}] end]
+  while {[llength $moved]} {
+    set group [lrange $moved 0 [expr {$fanout_limit - 1}]]
+    set moved [lrange $moved $fanout_limit end]
+    set pins {}
+    set x 0
+    set y 0
+    foreach entry $group {
+      set pin [lindex $entry 1]
+      lappend pins $pin
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set buffer_location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+    incr split
+    insert_buffer -buffer_cell $fanout_cell -load_pins $pins -location $buffer_location \
+      -buffer_name eco_antenna_fanout_$split -net_name eco_antenna_fanout_net_$split
+    puts "eco_antenna: [$net getName] drove $load_count loads, [llength $group] moved to eco_antenna_fanout_$split"
+  }
+}
+if {$split} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "eco_antenna: $split fanout buffers added"
+
 # Keep signal wires on TopMetal2 away from the wide supply straps
 # The kit's rule TM2.bR asks 5.0 um between TopMetal2 lines where one is
 # wider than 2.5 um and they run side by side for more than 50 um; the
