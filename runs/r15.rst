@@ -25,10 +25,44 @@ global route (694 s)       no overflow; WNS -0.551 ns before repair and
 detailed route (4,990 s)   0 violations
 route stage (528 s)        WNS +0.275 ns, TNS 0, hold -0.011 ns on the
                            extracted parasitics, before the ECO stages
+ECO ``func`` (935 s)       60 hold cells; WNS +0.260 ns, hold +0.043 ns
+electrical ECO (1,293 s)   23 macro outputs and 3 clock leaves buffered,
+                           2 late ``capture`` port registers moved up;
+                           macro offsets trimmed (``fft_ram1`` from 0.523,
+                           ``tdi`` macros 0 and 2 from 0.670 and 0.595 ns);
+                           ``func`` WNS +0.311 ns, 0 router violations
+hold ECO (854 s)           310 cells; hold +0.078 ns at the fast corner in
+                           every mode
+``eco_antenna`` (516 s)    37 macro-pin diodes as on ``r14``, and 3 fanout
+                           buffers (below)
+stream-out (1,644 s)       the kit's density rules pass
 =========================  ===============================================
 
-The ECO stages, the stream-out, the views and the sign-off run had not run
-when this record was written, so nothing on this chip is signed off yet.
+Each stage's figures are the flow's own, from its log. The sign-off run on
+this chip is recorded below.
+
+Fanout after the electrical ECO
+-------------------------------
+
+The electrical and hold stages each ended with one violation off the pads:
+
+::
+
+   max fanout
+   Pin                                   Limit Fanout  Slack
+   max_cap30776/X                            8     14     -6 (VIOLATED)
+
+``max_cap30776`` is a ``sg13g2_buf_8`` that the resizer's capacitance repair
+in the electrical ECO put on ``u_tdi.return_lane[1]``. It drives two
+buffers and 12 antenna diodes, which the ECO's own antenna repair had set
+along the long wire, and the resizer does not count the fanout when it
+places such a buffer. ``eco_antenna`` now splits every core net with more
+than eight loads, other than clock nets: the driver keeps its seven nearest
+loads and a ``sg13g2_buf_8`` at the centre of the rest takes them. On
+``r15`` it split ``net30775`` (14 loads, 7 moved) and the two test-mode nets
+``net30776`` and ``net30777`` (9 loads each, 2 moved), which the timing
+report skips because they are constant in every mode. The stage then
+routes the touched nets again and checks antennas, as before.
 
 The worst path after the tree starts at a ``nand3_1`` that drives 0.09 pF
 (1.10 ns) in the estimator's frequency pass. The RTL of that unit did not
@@ -44,4 +78,5 @@ At global route the SPI inputs read, in ``func`` at the slow corner:
    Endpoint: u_core.u_spi_regs.write_data[0]$_DFFE_PN0P_        0.26   slack (MET)
    Endpoint: u_core.u_spi_regs.u_slave.command[3]$_DFFE_PN0P_   1.12   slack (MET)   (recovery)
 
-The placed chip is pictured in ``runs/r15/place.png``.
+The placed chip is pictured in ``runs/r15/place.png`` and the routed chip in
+``runs/r15/route.png``.
