@@ -349,4 +349,5 @@ the interface specification added the rows F1 to F7.
        repair is bounded by the functional window so that it leaves room
        for it.
      - trial ``spi-input`` at global route (``runs/spi-input.rst``); slack
-       in the sign-off run of the next layout
+       check of sign-off run ``r15_record`` on ``r15`` (+0.340 ns on
+       ``spi_mosi``, ``func``, slow)

@@ -116,8 +116,10 @@ In ``r14_release`` on ``r14`` the sign-off check of these budgets and
 derates passed 40 of 40 items in every mode, and no port missed setup or hold
 in any mode. That chip timed the SPI inputs from the rising edge of
 ``spi_sclk``, as its constraints then did. The budget from the falling edge in
-the table has been met only at global route so far, by the flow's own timing
-(flow run ``r15``, worst +0.22 ns).
+the table is met on flow run ``r15`` in sign-off run ``r15_record``, with
++0.340 ns on ``spi_mosi`` in ``func`` at the slow corner, and the port budget
+check passed 40 of 40 items there. That chip is not signed off, because other
+checks of the run fail.
 
 Reset
 -----

@@ -80,3 +80,69 @@ At global route the SPI inputs read, in ``func`` at the slow corner:
 
 The placed chip is pictured in ``runs/r15/place.png`` and the routed chip in
 ``runs/r15/route.png``.
+
+Sign-off run r15_record
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on ``r15`` at commit 1e0a02e, with the
+sign-off command beside the own scripts (excerpt in
+``runs/r15/r15_record.txt``). It read SIGNOFF FAIL in 8,342 s, the DRC decks
+last, and wrote ``runs/signoff.csv``.
+
+==============================  =============================================
+check                           result
+==============================  =============================================
+slack                           81 of 81; worst setup +0.340 ns on
+                                ``spi_mosi`` (``func`` and ``bist``, slow),
+                                ``shift`` +0.373 ns on the ``spi_miso``
+                                output, hold +0.096 ns (fast)
+clocks, electrical              32 of 32, 37 of 37
+power, IR                       25.14 mW (``r14``: 25.26 mW), drop 0.229%
+drc                             0 markers in the main, density and extra
+                                decks (843 Pad.fR markers inside the pad
+                                cells, not counted)
+rtl                             FAIL, 160 of 10,084 registers
+lvs                             FAIL, 28 of 29 items, 1 short
+mutants                         OPEN, 25 of 30, control 18 of 20
+other 19 checks                 pass
+==============================  =============================================
+
+The ``rtl`` check pairs the registers of the RTL and the final netlist by
+name. 130 of the misses are bits of the demapper's delay lines
+``line_x`` and ``line_y``, which synthesis maps as memories into words of up
+to 128 bits (``u_demap.line_x[0][100]``), 28 are the FFT's
+``m1_first_weight`` and ``m1_second_weight``, and ``line_y[40][0]`` and
+``[1]`` are paired and reported different. The final netlist passes the
+bench in gate simulation and the equivalence check. Synthesised alone with a
+plain script, the demapper of release 1.1 and of main give the same words,
+so the cause of the new miss is not found yet.
+
+The LVS short is reported as follows:
+
+::
+
+   fail shorts: 1 shorts: _050077_ [_123645_/Y (584.40, 1899.45)] with _050447_ [_124050_/Y (583.68, 1903.23)]
+
+Both nets end at the pins B and C of the ``nor3_1`` ``_124051_``. The router
+reported 0 violations, the DEF wires of the two nets are 0.21 um apart at the
+closest, and a connectivity trace of the GDS (and of the sign-off's own
+copy) over 35 by 35 um around them, Metal1 to Metal4 with fill, vias,
+contacts, poly and active, finds them apart. The place of the short is
+therefore not known.
+
+Of the own scripts, every one passes except ``own-antenna``, which marks
+one gate inside ``ce_ram1``, 5 to 8 um from the pin edge between the pins
+``A_BM[0]`` and ``A_DIN[1]``, at a cumulative ratio of 204.5 against 200
+(the same polygon on every layer from Metal3 up, 10 markers). Current
+density passed, but it ran after the stage ``eco_antenna`` of ``r16`` had
+rewritten the database, so it read ``r16``'s wires with ``r15_record``'s
+currents.
+
+r16: diodes at the last antenna gate
+------------------------------------
+
+``r16`` is ``r15`` with ``eco_antenna`` putting diodes at ``A_DIN[1]``,
+``A_BIST_DIN[1]``, ``A_BM[0]`` and ``A_BIST_BM[0]`` of ``ce_ram1`` (41
+diodes in all), made by ``make route gds views`` in the same build folder,
+so only ``eco_antenna`` and the later stages ran. One of the new diodes put
+a net at nine loads, and the stage's fanout split took two of them.

@@ -36,8 +36,15 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${cl
 # Metal4 ratio of 264 by the router's own check, so the bit 8 of the
 # two-port macro has its diodes too, and the stage stops on any net that the
 # router's check finds over the ratio.
+# On r15 the deck found one more gate in ce_ram1, at a cumulative ratio of
+# 204.5, 5 to 8 um inside the macro between the pins A_BM[0] and A_DIN[1],
+# so both pins and their BIST twins get a diode too.
 set diode_pins {
   u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
+  u_core.u_chan_est.ce_ram1.u_macro A_DIN[1]
+  u_core.u_chan_est.ce_ram1.u_macro A_BIST_DIN[1]
+  u_core.u_chan_est.ce_ram1.u_macro A_BM[0]
+  u_core.u_chan_est.ce_ram1.u_macro A_BIST_BM[0]
 }
 foreach {macro bits ports} {
   u_core.u_chan_est.ce_ram1.u_macro {2 3 4 5 6 7} {A}

@@ -245,10 +245,24 @@ F7 of the design review:
   the window is kept (F7, `runs/spi-input.rst`).
 
 Each repair has a bench test that fails on the RTL of release 1.1 and passes
-on main (`doc/design_review.rst`, rows F1 to F6). Flow run `r15` lays out
-main; its state stands in `runs/README.md`. Until a sign-off run passes on
-it, release 1.1 remains the signed-off chip, and `signoff/pending` lists the
-layout and sign-off of these repairs.
+on main (`doc/design_review.rst`, rows F1 to F6).
+
+Flow run `r15` lays out main (`runs/r15.rst`). The sign-off run
+`r15_record` (`make signoff SIGNOFF_ARGS=--record`, `runs/r15/r15_record.txt`)
+reads SIGNOFF FAIL, so release 1.2 is not signed off:
+
+| check | result on `r15` |
+|---|---|
+| 26 checks, slack and DRC among them | pass: setup +0.340 ns (`spi_mosi` from the falling edge, `func`, slow), hold +0.096 ns (fast), 25.14 mW, 0 DRC markers in the main and extra decks |
+| `rtl` | fails: 160 of 10,084 registers unproved, 130 of them in the demapper's delay lines, whose netlist names synthesis changes |
+| `lvs` | fails: 28 of 29 items, one short reported between two inputs of one gate, whose place was not found in the GDS |
+| `mutants` | open: 25 of 30 (below) |
+| own scripts | pass except `own-antenna`: one gate inside `ce_ram1` at a cumulative ratio of 204.5 against 200 |
+
+Flow run `r16` is `r15` with four more diodes at the `ce_ram1` pins nearest
+that gate, made by the stage `eco_antenna`; no sign-off run has judged it
+yet. Until a sign-off run passes on the chip of main, release 1.1 remains
+the signed-off chip, and `signoff/pending` lists each miss.
 
 ## Release 1.0
 
