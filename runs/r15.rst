@@ -146,3 +146,7 @@ r16: diodes at the last antenna gate
 diodes in all), made by ``make route gds views`` in the same build folder,
 so only ``eco_antenna`` and the later stages ran. One of the new diodes put
 a net at nine loads, and the stage's fanout split took two of them.
+``make own-checks OWN_CHECK_TARGETS=own-antenna`` on ``r16`` passes with no
+marker (deck 3,909 s). ``signoff run --only lvs`` on ``r16`` (run
+``r16_lvs``, 3,814 s) reports the same short as ``r15_record``, with the
+other 28 items passing. No full sign-off run has judged ``r16``.

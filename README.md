@@ -260,8 +260,9 @@ reads SIGNOFF FAIL, so release 1.2 is not signed off:
 | own scripts | pass except `own-antenna`: one gate inside `ce_ram1` at a cumulative ratio of 204.5 against 200 |
 
 Flow run `r16` is `r15` with four more diodes at the `ce_ram1` pins nearest
-that gate, made by the stage `eco_antenna`; no sign-off run has judged it
-yet. Until a sign-off run passes on the chip of main, release 1.1 remains
+that gate, made by the stage `eco_antenna`, and `own-antenna` passes on it
+with no marker (3,909 s). Run `r16_lvs` (`--only lvs`) reports the same
+short on it. No full sign-off run has judged `r16` yet. Until a sign-off run passes on the chip of main, release 1.1 remains
 the signed-off chip, and `signoff/pending` lists each miss.
 
 ## Release 1.0

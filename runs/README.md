@@ -33,7 +33,7 @@ the run. Runs use 8 OpenROAD threads.
 | `power-recovery` | probe of plan item 4 on `r14`: the resizer's power recovery in `func` at the slow corner with 0.5 ns of setup margin, delay cells and clock network kept, drivers over a limit put back (`make power-recovery`) | 84,102 | | | 943 cells downsized for 0.041 mW (25.532 to 25.491 mW by the flow's report); fast hold unchanged in every mode; `shift` setup -0.462 ns on the `spi_miso` output; not made as a stage; see `runs/power-recovery.rst` |
 | `spi-input` | RTL of f04e27a with the SPI inputs timed from the falling edge of `spi_sclk`, to global route, with and without the test-mode hold repair bounded by the inputs' functional window (8928e08) | 84,102 | | 0 | the tree's test-mode hold repair had filled the 5 ns window with delay cells (`func` setup +0.03 ns at global route); bounded, +0.57 ns with capture hold +0.25 ns at fast; see `runs/spi-input.rst` |
 | `r15` | repairs F1 to F7 of release 1.1 (b150d0a), `make route`, 8 threads | 84,638 | +0.302 ns placed, +0.059 ns after the tree, +0.066 ns at global route | 0 | no overflow at global route; SPI input setup in `func` +0.22 ns, `spi_cs_n` recovery +1.12 ns at global route; 0 router violations in 4,990 s; WNS +0.275 ns after the route stage; ECO stages with a fanout split in `eco_antenna` (3930eaa); sign-off run `r15_record`: SIGNOFF FAIL, setup +0.340 ns, hold +0.096 ns, 25.14 mW, DRC 0, `rtl` and `lvs` (1 short) fail, mutants 25 of 30; `own-antenna` marks one gate in `ce_ram1` at 204.5; see `runs/r15.rst` |
-| `r16` | `r15` with diodes at four `ce_ram1` pins in `eco_antenna`, `make route gds views` in the same build folder | 84,638 | | 0 | only `eco_antenna` and later stages ran; not yet judged by a sign-off run; see `runs/r15.rst` |
+| `r16` | `r15` with diodes at four `ce_ram1` pins in `eco_antenna`, `make route gds views` in the same build folder | 84,638 | | 0 | only `eco_antenna` and later stages ran; `own-antenna` passes with no marker; `r16_lvs` (`--only lvs`) reports the same short; no full sign-off run yet; see `runs/r15.rst` |
 
 ## place-1: scan data pins in the functional modes
 
