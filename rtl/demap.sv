@@ -88,9 +88,12 @@ module demap (
   // Delay b0 by 120 cells and each later bit by less, down to none for the
   // last bit, shifting once per cell taken
   logic       lines_clk;
-  logic [1:0] line_x  [120];
-  logic [1:0] line_y  [120];
   logic [1:0] y_tail_in;
+
+  // Keep the names of the lines on their flip-flops. Without keep, synthesis
+  // names the last x stage after its alias in cell_soft.
+  (* keep *) logic [119:0][1:0] line_x;
+  (* keep *) logic [119:0][1:0] line_y;
 
   clock_gate u_lines_gate (
     .clk         (clk),
@@ -101,19 +104,15 @@ module demap (
 
   assign y_tail_in = cell_qam ? tdi_cell[3:2] : line_y[79];
 
+  // Shift the packed lines by slices. Unpacked arrays would be mapped as
+  // memories of merged words, and the flip-flops would lose their names.
   always_ff @(posedge lines_clk) begin
-    line_x[0]  <= tdi_cell[7:6];
-    line_y[0]  <= tdi_cell[5:4];
-    line_y[80] <= y_tail_in;
-    for (int i = 1; i < 120; i++) begin
-      line_x[i] <= line_x[i-1];
-    end
-    for (int i = 1; i < 80; i++) begin
-      line_y[i] <= line_y[i-1];
-    end
-    for (int i = 81; i < 120; i++) begin
-      line_y[i] <= line_y[i-1];
-    end
+    line_x[0]      <= tdi_cell[7:6];
+    line_x[119:1]  <= line_x[118:0];
+    line_y[0]      <= tdi_cell[5:4];
+    line_y[79:1]   <= line_y[78:0];
+    line_y[80]     <= y_tail_in;
+    line_y[119:81] <= line_y[118:80];
   end
 
   // Form the deinterleaved soft bits of the cell, 2-bit fields widened
@@ -161,14 +160,14 @@ module demap (
 
   assign need_two = (phase == 3'd0);
 
-  // Soft bit queue between cells and pairs
-  logic [3:0] queue [5];
-  logic [2:0] count;
-  logic       enough;
-  logic       emit;
-  logic       load;
-  logic       mark;
-  logic [2:0] cell_width;
+  // Soft bit queue between cells and pairs, packed like the lines
+  logic [4:0][3:0] queue;
+  logic [2:0]      count;
+  logic            enough;
+  logic            emit;
+  logic            load;
+  logic            mark;
+  logic [2:0]      cell_width;
 
   assign enough     = need_two ? (count >= 3'd2) : (count >= 3'd1);
   assign emit       = running && enough && (!vit_valid || vit_ready);

@@ -1,5 +1,9 @@
 // FFT twiddle table
 
+// Keep the table out of the FFT until mapping. Flattened, the table becomes a
+// ROM that absorbs emit_exponent as its read address register, and the
+// flip-flops after it no longer match any RTL register.
+(* keep_hierarchy *)
 module fft_twiddle_rom (
   input  logic [6:0]  index,
   output logic [13:0] cosine,
