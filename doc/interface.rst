@@ -113,10 +113,12 @@ AGC
 Its density is ``AGC_LEVEL / 4096``. Every 64 samples the chip measures the
 input power as
 
-``power_level = (sum of i² + q² over the 64 samples) / 2^14 = mean(i² + q²) / 256``
+``power_level = floor((sum of sq(i) + sq(q) over the 64 samples) / 256)``
 
-where i and q are the 12-bit samples (twice the ADC code, less its DC average),
-and moves ``AGC_LEVEL`` by ``(TARGET - power_level) / 2^(GAIN + 3)``, rounded
+where i and q are the 12-bit samples (twice the ADC code, less its DC average)
+and ``sq(x)`` is the sum of ``floor(|x| 2^k / 64)`` over the bits k that are set
+in ``|x|``. This is 0 to 3 below ``floor((sum of i² + q²) / 2^14)``. The chip
+then moves ``AGC_LEVEL`` by ``(TARGET - power_level) / 2^(GAIN + 3)``, rounded
 down and held within 0 to 4095. The new level is in place 25 ``clk`` cycles
 after the block's 64th sample is counted in ``SAMPLES``, so within one
 ``adc_clk`` period plus 30 ``clk`` cycles of the ``adc_clk`` edge that took it.
@@ -220,9 +222,18 @@ bit  name              meaning
                        window move, each of which finds the guard correlation (see Operation).
                        Cleared only by a reset or by a write of ``MODE`` that changes
                        ``GUARD``, which restarts the acquisition. A lost signal is not detected.
-1    ``FREQ_LOCK``     Set at the first decision of the integer offset (one every eight
-                       symbols) and held. The integer field of ``FREQ_OFFSET`` is valid while
-                       it is set, and the offset is held while ``FRAME_LOCK`` is set.
+1    ``FREQ_LOCK``     Set at the first decision of the integer offset and held. The search
+                       tries offsets of -8 to +8 carriers from the current one. In each symbol
+                       pair, every TMCC and AC1 carrier gives the trial at its bin one vote, a
+                       unit vector at twice its differential phase in steps of 90 degrees.
+                       After every symbol, the trial with the largest ``|re| + |im|`` of its
+                       votes (the lowest on a tie) decides when that is 36 or more, and the
+                       offset moves by it. After the first decision a trial of 0 decides
+                       nothing. On a clean signal it decides after four pairs without a
+                       window move. The votes restart every seven pairs and after a decision,
+                       whose next two symbols give none. The integer field of ``FREQ_OFFSET``
+                       is valid while it is set, and the offset is held while ``FRAME_LOCK``
+                       is set.
 2    ``FRAME_LOCK``    Set by the first TMCC synchronization word, at the symbol of frame
                        position 16. Cleared after two missed synchronization words in a row.
 3    ``TMCC_VALID``    Set at frame position 36 of a locked frame when the layer-A codes (B28
@@ -277,8 +288,9 @@ After ``rst_n`` the core runs in automatic mode with a guard of 1/4. The guard
 is not detected, so you must write ``MODE.GUARD`` to the broadcast's guard. The
 core finds the symbol timing from the guard correlation, the fractional and
 integer frequency offset, the scattered-pilot phase and the frame start, in
-that order, and sets the ``STATUS`` bits as it goes. The frame start is taken
-from the TMCC synchronization word in both modes.
+that order, and sets the ``STATUS`` bits as it goes. ``TIMING_LOCK`` waits for
+the timing to settle, so it usually comes after ``FREQ_LOCK``. The frame start
+is taken from the TMCC synchronization word in both modes.
 
 The timing search accepts a place only where the correlation of the guard
 interval with the end of the symbol is at least half of what a clean signal

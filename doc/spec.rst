@@ -258,7 +258,8 @@ Pilot control
   -8 to +8) is the total offset for the NCO to remove. Before correction,
   carrier ``c`` sits at bin ``(c - 216 + int_offset) mod 512``.
   ``int_offset_valid`` is a level, high from the first decision on. A decision
-  is taken every 8 symbols, and the offset is held while ``frame_lock`` is
+  can follow any symbol, by the rule that the interface specification gives
+  for ``STATUS.FREQ_LOCK``, and the offset is held while ``frame_lock`` is
   high. The NCO takes a new value whenever ``int_offset_valid`` is high and the
   value differs from the one in use, and uses 0 while the valid is low.
 

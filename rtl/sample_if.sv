@@ -160,8 +160,8 @@ module sample_if (
 
   // Square both parts by shift and add
   // A sample arrives at most once every 40 cycles, and the two squares
-  // take 23. The low six bits of each square are dropped, which costs less
-  // than one step of the result over 64 samples.
+  // take 23. Each partial product drops its low six bits, so power_level
+  // can come out up to 3 below the sum of squares over 2^14.
   logic [11:0] part;
   logic [10:0] magnitude;
   logic [10:0] multiplier;
