@@ -345,19 +345,21 @@ also change the first decoded frame part of the way through. In manual mode
 does.
 
 The FFT window holds a symbol's 512 useful samples. On a channel of one path
-it therefore ends with the symbol's last sample, at the end of the symbol and
-not inside the next guard interval. Tracking keeps it there at every guard,
-because a move of one sample either way costs more of the window metric than
-the bias towards the early window gives (specification, Window placement). It
-moves only to follow a sampling clock offset, one sample at a time. The testbench
-shows timing tracking following a sampling clock offset of -125 to +120 ppm
-(cases ``sfo_minus``, ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no
-wider offset, and no Doppler spread, is promised. With a second path inside the
-guard, the
-window stays at the first path while the second has less than 5/3 of its
-power. It then ends at most G samples before and at most 2 samples after the
-first path's last sample, and usually with that sample. A stronger second path
-draws the window toward itself, so the window can end inside the next guard.
+it ends with the symbol's last sample, at the end of the symbol and not inside
+the next guard interval. Tracking keeps it there at every guard, because a
+move of one sample either way costs more of the window metric than the bias
+towards the early window gives (specification, Window placement). The metric
+scatters from symbol to symbol, so the window ends one sample early in some
+symbols (up to a quarter of them), and two samples early now and then. It
+follows a sampling clock offset one sample at a time. The testbench shows timing tracking
+following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
+``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no
+Doppler spread, is promised. With a second path inside the guard, the window
+stays at the first path while the second has less than 5/3 of its power. From
+``TIMING_LOCK`` on it then ends at most G samples before and at most 2 samples
+after the first path's last sample, and usually with that sample. A stronger
+second path draws the window toward itself in tracking, so the window can end
+inside the next guard.
 A burst starts when the window's last sample is written to the FFT buffer, one
 ``adc_clk`` period plus about 21 ``clk`` cycles after the ``adc_clk`` edge that
 took it, and ends when the symbol three earlier has

@@ -199,44 +199,72 @@ Front end to FFT
 Window placement
   The window's place in the symbol, and so the sample with which
   ``fe_sym_end`` comes, is given in the interface specification (section
-  Operation). Acquisition searches blocks of G/4 over two symbol periods, then
-  halves the spacing of the early and late windows from G/8 down to one sample,
-  one step a symbol, and then tracks. Tracking moves the window by one sample
-  after three net votes of the early and late windows. ``timing_lock`` is the
-  level behind ``STATUS.TIMING_LOCK``. The FFT transforms every window as it
-  is read, and ``chan_est`` takes ``fe_sym_end``, ``fe_slip`` and
-  ``timing_lock`` to follow the window's position (see Window positions).
+  Operation). Acquisition searches blocks of G/4 over two symbol periods and
+  takes the block end with the largest metric. It then halves the spacing of
+  the early and late windows from G/8 down to one sample and moves the window
+  toward the winner at each step, and then tracks. Tracking moves the window
+  by one sample after three net votes of the early and late windows.
+  ``timing_lock`` is the level behind ``STATUS.TIMING_LOCK``. The FFT
+  transforms every window as it is read, and ``chan_est`` takes
+  ``fe_sym_end``, ``fe_slip`` and ``timing_lock`` to follow the window's
+  position (see Window positions).
+
+  From guard 1/16 up, a coarse step comes between the search and the halving.
+  With a second path of about the first's power, the metric is nearly flat
+  from the first path to the second, so the largest block can lie up to G
+  samples late. The coarse step compares the window with an early window G/4
+  before it and moves it early by G/4 while the early window wins, at most
+  five times. It never moves the window late. Each coarse and halving step at
+  these guards sums the metrics of two symbols, because a single symbol's
+  metrics scatter too much for steps of a few samples. At guard 1/32 the
+  steps take one symbol each and there is no coarse step, since the search
+  blocks of 4 samples and the halving already span the guard.
 
   A window shows the guard correlation when the magnitude of its correlation
-  exceeds half its energy (the sum of ``(|r(n)|^2 + |r(n - 512)|^2) / 2``),
-  which a guard copy at an SNR above about 3 dB gives and noise alone
-  seldom does. The metric is the magnitude less the energy, so at a low or
-  rising input level a block without correlation can have the largest metric.
-  A search block therefore wins only when it shows the correlation, and a
-  search that has found none after two periods goes on one period at a time
-  until one has. Before ``timing_lock`` is set, a decision counts toward it
-  only when the center window shows the correlation, and three decisions in a
-  row without it start the search again after a fill period. After
-  ``timing_lock`` is set the correlation is no longer checked. The correlation
-  and energy sums round each sample's scaled products, because truncation adds
-  about G/2 LSB to both parts of every correlation, which at a few LSB of
-  input passes for a guard copy.
+  exceeds a fraction of its energy (the sum of
+  ``(|r(n)|^2 + |r(n - 512)|^2) / 2``). A search block needs half, which a
+  guard copy at an SNR above about 3 dB gives and noise alone seldom does. The
+  metric is the magnitude less the energy, so at a low or rising input level
+  a block without correlation can have the largest metric. A search block
+  therefore wins only when it shows the correlation, and a search that has
+  found none after two periods goes on one period at a time until one has.
+  After the search, the center window needs 3/8. A window at the first path
+  shows the correlation of the first path over all G samples and of the
+  second over fewer, down to none for a second path at the end of the guard,
+  so it shows at least P1 / (P1 + P2) of its energy, which is above 3/8 while
+  P2 is below 5/3 P1. Before ``timing_lock`` is set, a decision counts toward
+  it only when the center window shows the correlation, and three decisions
+  in a row without it start the search again after a fill period. After
+  ``timing_lock`` is set the correlation is no longer checked. The
+  correlation and energy sums round each sample's scaled products, because
+  truncation adds about G/2 LSB to both parts of every correlation, which at a
+  few LSB of input passes for a guard copy.
 
-  Each vote raises the early window's metric and lowers the late window's by
-  1/(4G) of their window energy, a right shift by 6 + ``GUARD``. An echo
-  inside the guard leaves the metric nearly flat from the first path to the
-  echo, and unbiased votes walk the window toward the echo until it takes in
-  the next symbol's first samples. With powers P1 and P2 of the first and
-  second path in each component, a window of G samples has an energy of
-  2G(P1 + P2), so the offset is (P1 + P2)/2 at every guard. A move of one sample changes the
-  metric by the samples that enter or leave the guard copy, whatever G is. The
-  early window loses one sample of both paths and is 2(P1 + P2) below the
-  center's metric in the mean, four times the offset, so it never wins in the
-  mean. The late window loses one sample of the first path and gains one of
-  the second, and is 2(P1 - P2) below the center's, so the window stays at the
-  first path while 2(P2 - P1) is below (P1 + P2)/2, that is while P2 is below
-  5/3 P1. A fixed fraction of the energy would not hold this rule, because the
-  window energy grows with G while the step of one sample does not. In the
+  Each tracking vote raises the early window's metric and lowers the late
+  window's by 1/(4G) of their window energy, a right shift by 6 + ``GUARD``.
+  An echo inside the guard leaves the metric nearly flat from the first path
+  to the echo, and unbiased votes walk the window toward the echo until it
+  takes in the next symbol's first samples. With powers P1 and P2 of the
+  first and second path in each component, a window of G samples has an
+  energy of 2G(P1 + P2), so the offset is (P1 + P2)/2 at every guard. A move
+  of one sample changes the metric by the samples that enter or leave the
+  guard copy, whatever G is. The early window loses one sample of both paths
+  and is 2(P1 + P2) below the center's metric in the mean, four times the
+  offset, so it never wins in the mean. The late window loses one sample of
+  the first path and gains one of the second, and is 2(P1 - P2) below the
+  center's, so the window stays at the first path while 2(P2 - P1) is below
+  (P1 + P2)/2, that is while P2 is below 5/3 P1. A fixed fraction of the
+  energy would not hold this rule, because the window energy grows with G
+  while the step of one sample does not. The metrics of single symbols
+  scatter about these means, so on one path the window ends one sample
+  early in some symbols, and now and then two.
+
+  The coarse and halving steps from guard 1/16 up take an offset of 1/(2G)
+  of the window energy for each sample of spacing, twice the tracking rate.
+  Between the two paths the early window then leads by (3 P1 - P2) for each
+  sample of spacing, so acquisition ends at the first path while P2 is below
+  3 P1, and tracking then holds the 5/3 rule. On one path the early window
+  still trails the center by half the metric step of each sample. In the
   testbench's data run on the ``echo_strong`` case (``+test=qam16_r34
   +case=echo_strong``, echo of 0.9 at 3 samples) the window ends with the
   symbol's last sample from symbol 13 on. Without the offset it ended 2

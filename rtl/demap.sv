@@ -39,6 +39,7 @@ module demap (
   logic       cell_qam;
   logic [2:0] rate;
   logic       restart;
+  logic       stopped;
 
   // Decode the frame start and the layer
   assign frame_cell = tdi_cell_first && (tdi_cell_tag == 8'd0);
@@ -49,7 +50,9 @@ module demap (
 
   // Start a symbol ahead of the frame when possible, so that the previous
   // frame's last symbol runs the Viterbi decoder in before the frame starts.
-  assign start_cell = (frame_cell || lead_cell) && !running && tdi_cell_locked && supported;
+  // After a frame with an unsupported layer, the time deinterleaver still holds
+  // cells of the frame before it, so start only at a frame's first cell.
+  assign start_cell = (frame_cell || (lead_cell && !stopped)) && !running && tdi_cell_locked && supported;
   assign restart    = start_cell || (frame_cell && running);
 
   // Refuse cells until the first cycle out of reset
@@ -65,11 +68,25 @@ module demap (
   // A frame's first cell already takes the new modulation.
   assign cell_qam = (frame_cell || !running) ? (layer_active[1:0] == MOD_16QAM) : qam;
 
+  // Stop as soon as the estimator takes an unsupported layer at a frame start,
+  // since that frame sends no cells to end the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped <= 1'b0;
+    end else if (running && !layer_active_valid) begin
+      stopped <= 1'b1;
+    end else if (take && frame_cell) begin
+      stopped <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       qam     <= 1'b0;
       rate    <= 3'd0;
+    end else if (running && !layer_active_valid) begin
+      running <= 1'b0;
     end else if (take) begin
       qam <= cell_qam;
       if (restart) begin

@@ -25,6 +25,7 @@ module front_end (
 
   localparam int SumBits = 20;
   localparam logic signed [2:0] VoteLimit = 3'sd3;
+  localparam logic [2:0] CoarseMoves = 3'd5;
 
   typedef enum logic [2:0] {
     Idle,
@@ -127,10 +128,11 @@ module front_end (
   sum_t                      bias_sum;
   sum_t                      biased_energy;
   logic signed [SumBits+1:0] metric;
+  logic signed [SumBits+2:0] wide_metric;
   logic                      correlation_shown;
   logic                      window_correlated;
-  logic signed [SumBits+1:0] early_metric;
-  logic signed [SumBits+1:0] center_metric;
+  logic signed [SumBits+2:0] early_metric;
+  logic signed [SumBits+2:0] center_metric;
 
   logic                      in_early;
   logic                      in_center;
@@ -141,7 +143,7 @@ module front_end (
 
   logic                      searching;
   logic                      search_pass;
-  logic signed [SumBits+1:0] best_metric;
+  logic signed [SumBits+2:0] best_metric;
   logic [9:0]                best_position;
   logic                      search_wins;
   logic                      search_found;
@@ -162,8 +164,13 @@ module front_end (
   logic                      late_start;
   logic                      finish_sample;
   logic [SumBits:0]          magnitude_hold;
-  logic signed [SumBits+1:0] late_metric;
+  logic signed [SumBits+2:0] late_metric;
   logic [2:0]                spacing_log;
+  logic                      long_guard;
+  logic                      coarse;
+  logic [2:0]                coarse_moves;
+  logic                      level_first;
+  logic                      level_second;
   logic [9:0]                spacing;
   logic [9:0]                slip_distance;
   logic                      fine;
@@ -187,8 +194,13 @@ module front_end (
   // Set the window spacing
   // The early and late windows sit spacing samples either side of the center
   // window. The spacing halves from half a block after the search down to one.
+  // From guard 1/16 up, a coarse step of a whole block comes first and moves
+  // the window early only, and each step sums the metrics of two symbols.
   assign spacing = 10'd1 << spacing_log;
   assign fine = (spacing_log == 3'd0);
+  assign long_guard = (guard != 2'd0);
+  assign coarse = long_guard && (spacing_log == 3'(guard) + 3'd2);
+  assign level_second = long_guard && !fine && !searching && !level_first;
 
   // Place the current sample in the correlation windows
   // The symbol ends at last_position, so the last guard_length samples of the
@@ -473,9 +485,11 @@ module front_end (
   // the echo, and unbiased votes let the window drift to the echo and take in
   // the next symbol. The window energy grows with G, so the shift does too,
   // which keeps the offset at a quarter of the metric step of one sample at
-  // every guard. The offset is registered a step ahead of its use.
+  // every guard. The offset is registered a step ahead of its use. The
+  // acquisition steps from guard 1/16 up take twice that for each sample of
+  // spacing, so that a plateau between two paths leads back to the first.
   assign bias_source = (step == 4'd7) ? early_energy : late_energy;
-  assign bias_shifted = bias_source >>> (4'd6 + 4'(guard));
+  assign bias_shifted = bias_source >>> (4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) + 4'd1 : 4'd0));
   assign bias_offset = (step == 4'd7) ? ~bias_shifted : bias_shifted;
   assign bias_sum = bias_source + bias_offset + sum_t'(step == 4'd7);
 
@@ -486,11 +500,17 @@ module front_end (
   end
 
   assign metric = $signed({1'b0, magnitude_hold}) - (SumBits+2)'(metric_energy);
+  assign wide_metric = metric;
 
   // Check the correlation against half the window energy
   // The search block at step 8 and the center window at step 9 pass when
   // the correlation is at least half of what a full guard copy would give.
-  assign correlation_shown = $signed({1'b0, magnitude_hold}) > (SumBits+2)'(metric_energy >>> 1);
+  // Outside the search the center window needs only 3/8, which a window at
+  // the first path still shows with a second path of 5/3 its power at the
+  // end of the guard.
+  assign correlation_shown = $signed({1'b0, magnitude_hold})
+                             > (SumBits+2)'(searching ? metric_energy >>> 1
+                                                      : (metric_energy >>> 2) + (metric_energy >>> 3));
 
   always_ff @(posedge datapath_clk) begin
     if (state == Accumulate && ((step == 4'd8 && searching) || (step == 4'd9 && !searching))) begin
@@ -564,7 +584,7 @@ module front_end (
       search_pass <= 1'b0;
       found <= 1'b0;
       loss_count <= '0;
-      best_metric <= {1'b1, {(SumBits+1){1'b0}}};
+      best_metric <= {1'b1, {(SumBits+2){1'b0}}};
       best_position <= '0;
       window_full <= 1'b0;
       vote <= '0;
@@ -572,6 +592,8 @@ module front_end (
       slip_applied <= '0;
       slip_distance <= 10'd1;
       spacing_log <= '0;
+      coarse_moves <= '0;
+      level_first <= 1'b0;
       quiet_count <= '0;
       timing_lock <= 1'b0;
       fe_wr_valid <= 1'b0;
@@ -590,7 +612,7 @@ module front_end (
             search_pass <= 1'b0;
             found <= 1'b0;
             loss_count <= '0;
-            best_metric <= {1'b1, {(SumBits+1){1'b0}}};
+            best_metric <= {1'b1, {(SumBits+2){1'b0}}};
             window_full <= 1'b0;
             timing_lock <= 1'b0;
             quiet_count <= '0;
@@ -640,7 +662,9 @@ module front_end (
                 search_pass <= 1'b1;
                 searching <= !(search_pass && search_found);
                 window_full <= 1'b0;
-                spacing_log <= 3'(guard) + 3'd1;
+                spacing_log <= 3'(guard) + 3'd1 + 3'(long_guard);
+                coarse_moves <= CoarseMoves;
+                level_first <= long_guard;
               end
             end
             if (position == 10'd512 - spacing && !searching) begin
@@ -658,11 +682,18 @@ module front_end (
             window_full <= 1'b0;
             slip_distance <= spacing;
             loss_count <= window_correlated ? 2'd0 : loss_count + 2'd1;
-            if (!fine) begin
+            if (level_first) begin
+              level_first <= 1'b0;
+            end else if (coarse && early_metric > center_metric && coarse_moves != 3'd0) begin
+              slip_pending <= 2'd3;
+              coarse_moves <= coarse_moves - 3'd1;
+              level_first <= 1'b1;
+            end else if (!fine) begin
               spacing_log <= spacing_log - 3'd1;
-              if (late_wins) begin
+              level_first <= long_guard && (spacing_log != 3'd1);
+              if (!coarse && late_wins) begin
                 slip_pending <= 2'd1;
-              end else if (early_wins) begin
+              end else if (!coarse && early_wins) begin
                 slip_pending <= 2'd3;
               end
             end else begin
@@ -689,7 +720,7 @@ module front_end (
             search_pass <= 1'b0;
             found <= 1'b0;
             loss_count <= '0;
-            best_metric <= {1'b1, {(SumBits+1){1'b0}}};
+            best_metric <= {1'b1, {(SumBits+2){1'b0}}};
             window_full <= 1'b0;
             quiet_count <= '0;
             vote <= '0;
@@ -792,13 +823,13 @@ module front_end (
         magnitude_hold <= magnitude;
       end
       if (step == 4'd8) begin
-        early_metric <= metric;
+        early_metric <= level_second ? early_metric + wide_metric : wide_metric;
       end
       if (step == 4'd9) begin
-        center_metric <= metric;
+        center_metric <= level_second ? center_metric + wide_metric : wide_metric;
       end
       if (step == 4'd10) begin
-        late_metric <= metric;
+        late_metric <= level_second ? late_metric + wide_metric : wide_metric;
       end
     end
   end
