@@ -100,9 +100,9 @@
       "+test=sfo_plus,sfo_minus",
       "+test=tmcc_notch,echo_strong",
       "+test=frame_two",
-      "+test=reset_pin,unsupported,frame_at_reset",
+      "+test=reset_pin,unsupported,frame_at_reset,layer_unsupported",
       "+test=reset_core,reset_sample,window_guard,acquire_settle",
-      "+test=meet,bist,bist_stop"
+      "+test=meet,bist,bist_stop,window_echo_quarter,window_echo_sixteenth"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,6 +113,23 @@ CASES = {
                        taps=[(0, 1.0)], offset=0.297, sfo_ppm=-18.3, first_frame_symbol=174,
                        level_codes=56, dc_i=-8, dc_q=-73,
                        symbols=92, min_packets=2, seed=74),
+    # A second path of about the first's power inside the guard, at a
+    # fractional delay. The ADC level is 128 codes RMS a component and the
+    # stream starts 60 symbols before the frame start.
+    "window_echo_quarter": dict(guard="1/4", modulation="QPSK", rate="3/4", snr_db=60.0,
+                                taps=[(0, 1.0), (70.7, np.sqrt(0.98) * np.exp(5.0j))], offset=0.0, sfo_ppm=0.0,
+                                first_frame_symbol=144, adc_rms=128.0,
+                                symbols=146, min_packets=8, seed=82),
+    "window_echo_sixteenth": dict(guard="1/16", modulation="QPSK", rate="1/2", snr_db=60.0,
+                                  taps=[(0, 1.0), (23.5, np.sqrt(1.19))], offset=0.0, sfo_ppm=0.0,
+                                  first_frame_symbol=144, adc_rms=128.0,
+                                  symbols=146, min_packets=2, seed=83),
+    # One clean path into the third frame, long enough for the packets of a
+    # restart at its start, for a layer that turns unsupported for the second
+    # frame while the decoders run
+    "layer_unsupported": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=60.0,
+                              taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0,
+                              symbols=466, min_packets=0, seed=84),
 }
 
 
@@ -331,7 +348,10 @@ def run(name, write=None, decode=True, stored=None):
     if case.get("loop"):
         waveform = waveform[:case["symbols"] * (t.FFT_SIZE + guard)]
     noisy = channel.apply_channel(waveform, case["snr_db"], case["offset"], case["seed"])
-    i, q = channel.adc(noisy)
+    if "adc_rms" in case:
+        i, q = channel.adc(noisy, rms_fraction=case["adc_rms"] / 512)
+    else:
+        i, q = channel.adc(noisy)
     sent = {packet - tx.carried.start: tx.packets[packet] for packet in tx.carried}
     if stored:
         i, q = channel.read_samples(os.path.join(stored, "samples.hex"))

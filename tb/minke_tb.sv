@@ -1610,6 +1610,134 @@ module minke_tb;
     pass();
   endtask
 
+  localparam string RULE_DECODING_UNSUPPORTED =
+    "interface specification, STATUS.DECODING: set at the frame start at which the decoders start, cleared at a frame start with an unsupported layer";
+  localparam string RULE_UNSUPPORTED_FRAME =
+    "interface specification, STATUS.UNSUPPORTED: a frame that takes this layer is not demodulated and gives no packets";
+
+  // frame positions of the writes of an unsupported layer and back
+  localparam int UNSUPPORTED_WRITE = 60;
+  localparam int SUPPORTED_WRITE = 65;
+
+  // LAYER_MANUAL turned to 64QAM in frame 1 while packets flow, so that frame
+  // 2 is unsupported, and back in frame 2. DECODING must fall at the start of
+  // frame 2 and rise at the start of frame 3, no packet may come in between,
+  // and the decoders must restart at frame 3 as after a reset.
+  task automatic run_layer_unsupported();
+    logic [15:0] supported;
+    logic [15:0] unsupported;
+    int unsigned frame2;
+    int unsigned frame3;
+    int expected;
+    int needed = 3;
+    bit written_back = 0;
+
+    new_phase();
+    if (source.period_ns == 0)
+      source.period_ns = adc_period;
+    switch_case("layer_unsupported");
+    source.loop = 0;
+    supported = 16'(layer_code);
+    unsupported = supported | 16'h0003;
+    frame2 = frame_offset() + 204;
+    frame3 = frame_offset() + 408;
+    expected = param_int("first_packet_sequence", 0) + 2 * param_int("frame_packets", 0);
+    bring_up(1);
+    start_samples();
+    poll_until_status(16'h0001, 30.0 * symbol_samples * 16 * adc_period, "TIMING_LOCK");
+    poll_until_status(16'h0027, 60.0 * symbol_samples * 16 * adc_period, "FRAME_LOCK and DECODING");
+    if (source.symbols >= frame2)
+      fail($sformatf("FRAME_LOCK after %0d symbols, not in the first frame", source.symbols));
+
+    // packets of frame 1, then 64QAM from frame 2 on
+    while (source.symbols < frame_offset() + UNSUPPORTED_WRITE)
+      poll();
+    if (receiver.matched < 1 || receiver.first_index != param_int("first_packet_sequence", 0))
+      fail($sformatf("frame 1: %0d packets matched from number %0d, expected some from %0d", receiver.matched,
+                     receiver.first_index, param_int("first_packet_sequence", 0)));
+    write_reg(LAYER_MANUAL, unsupported);
+    $display("[%0t] LAYER_MANUAL 0x%04h written at frame 1 position %0d, after %0d packets", $time, unsupported,
+             source.symbols - frame_offset(), receiver.matched);
+
+    // Let the packets of frame 1 that have reached the decoders out. The
+    // port may drop the rest of a packet whose bytes stop as decoding stops.
+    receiver.abort_allowed = 1;
+    while (source.symbols < frame2 + 5)
+      poll();
+    if (!status[4])
+      fail($sformatf("STATUS 0x%04h at frame 2 position 5: UNSUPPORTED clear with LAYER_MANUAL 0x%04h", status,
+                     unsupported));
+    wait_ts_idle();
+    $display("[%0t] frame 2 position %0d: %0d packets of frame 1 delivered, from number %0d", $time,
+             source.symbols - frame2, receiver.matched, receiver.first_index);
+    receiver.resync();
+    receiver.received = 0;
+    receiver.errored = 0;
+    receiver.matched = 0;
+    receiver.skipped = 0;
+    receiver.first_index = -1;
+    receiver.abort_allowed = 0;
+
+    // frame 2 neither decoded nor delivered, with the layer supported again inside it
+    while (source.symbols < frame3 + 2) begin
+      if (source.symbols >= frame2 + SUPPORTED_WRITE && !written_back) begin
+        write_reg(LAYER_MANUAL, supported);
+        written_back = 1;
+        $display("[%0t] LAYER_MANUAL 0x%04h written at frame 2 position %0d", $time, supported,
+                 source.symbols - frame2);
+      end
+      poll();
+      if (status[5]) begin
+        rule = RULE_DECODING_UNSUPPORTED;
+        fail($sformatf("STATUS 0x%04h at frame 2 position %0d: DECODING set in a frame that took LAYER_MANUAL 0x%04h",
+                       status, source.symbols - frame2, unsupported));
+      end
+      if (receiver.received > 0) begin
+        rule = RULE_UNSUPPORTED_FRAME;
+        fail($sformatf("packet on the TS port at frame 2 position %0d, in a frame that took LAYER_MANUAL 0x%04h (%s)",
+                       source.symbols - frame2, unsupported,
+                       receiver.first_index < 0 ? "not in the stream" : $sformatf("number %0d", receiver.first_index)));
+      end
+    end
+
+    // the restart at frame 3 as after a reset
+    rule = RULE_RESTART;
+    while (receiver.received == 0) begin
+      if (source.finished && $realtime > source.last_strobe + 4.0 * symbol_samples * 16 * adc_period)
+        fail("no packet after the layer was supported again");
+      poll();
+    end
+    if (receiver.first_index != expected || receiver.errored > 0)
+      fail($sformatf("after the restart in frame 3 the first packet is %s, expected number %0d, with ts_err %0d",
+                     receiver.first_index < 0 ? "not in the stream" : $sformatf("number %0d", receiver.first_index),
+                     expected, receiver.errored));
+    if (!status[5]) begin
+      rule = RULE_DECODING_UNSUPPORTED;
+      fail($sformatf("STATUS 0x%04h at the first packet of frame 3: DECODING clear", status));
+    end
+    rule = RULE_RESTART;
+    while (receiver.matched < needed) begin
+      if (source.finished && $realtime > source.last_strobe + 4.0 * symbol_samples * 16 * adc_period)
+        fail($sformatf("%0d packets after the restart, %0d matched, %0d needed", receiver.received,
+                       receiver.matched, needed));
+      poll();
+    end
+    if (receiver.received != receiver.matched)
+      fail($sformatf("after the restart %0d packets received, %0d matched in order", receiver.received, receiver.matched));
+    $display("[%0t] restart at frame 3: first packet number %0d, %0d in order", $time, receiver.first_index,
+             receiver.matched);
+    rule = "";
+
+    // UNSUPPORTED was seen on purpose
+    status_seen = status;
+    source.pause();
+    check_samples_final();
+    finish_checks(0);
+    switch_case("short");
+    source.loop = 1;
+    pass();
+  endtask
+
   // BIST stopped in its fourth group keeps the results of the first three
   // groups and of the macros of the fourth that have finished
   task automatic run_bist_stop();
@@ -1887,6 +2015,114 @@ module minke_tb;
     pass();
   endtask
 
+  localparam string RULE_WINDOW_ECHO =
+    "interface specification, Operation: with a second path inside the guard of less than 5/3 of the first's power the window ends at most G samples before and at most 2 samples after the first path's last sample";
+  localparam string RULE_ECHO_PACKETS =
+    "interface specification, Operation: from the one whose sync byte is byte 2,447 of the first decoded frame on, the packets decoded from cells after acquisition are valid";
+
+  // Hold the samples back around the end of every symbol in turn, as
+  // check_window_end does for one, and allow the window to end from 'early'
+  // samples before to 'late' samples after the symbol's last sample, which
+  // is the first path's. The file is not looped.
+  task automatic check_window_span(int early, int late, int unsigned last_symbol);
+    int unsigned symbol = source.symbols + 1;
+    int unsigned boundary;
+    int unsigned checked = 0;
+    int unsigned probe;
+
+    if (source.symbol_boundary(symbol) < source.sent + early + 4)
+      symbol++;
+    for (; symbol <= last_symbol; symbol++) begin
+      boundary = source.symbol_boundary(symbol);
+
+      // all but the last early + 1 samples
+      source.hold_at = boundary - 1 - early;
+      wait (source.sent == source.hold_at);
+      poll();
+      if (read_lo < source.last_strobe + adc_period + BURST_DELAY_MAX * period_ns)
+        fail("STATUS read too soon after the held sample");
+      if (status[7])
+        fail($sformatf("a burst started with the samples held %0d before the last of symbol %0d, so the FFT window ends more than %0d samples before the first path's last sample",
+                       1 + early, symbol, early));
+
+      // up to 'late' samples after the last
+      source.hold_at = boundary + late;
+      wait (source.sent == source.hold_at);
+      poll();
+      if (read_lo < source.last_strobe + adc_period + BURST_DELAY_MAX * period_ns)
+        fail("STATUS read too soon after the held sample");
+
+      // Step on one sample at a time to the burst, so that the failure
+      // gives how late the window ends.
+      if (!status[7]) begin
+        probe = boundary + late;
+        while (!status[7] && probe < boundary + 4 * guard_samples && probe + 1 < param_int("samples", 0)) begin
+          probe++;
+          source.hold_at = probe;
+          wait (source.sent == source.hold_at);
+          poll();
+        end
+        source.hold_at = '1;
+        if (status[7])
+          fail($sformatf("no burst with the samples held %0d after the last of symbol %0d, %0d symbols after TIMING_LOCK: the FFT window ends %0d samples after the first path's last sample",
+                         late, symbol, checked, probe - boundary));
+        fail($sformatf("no burst within %0d samples after the last of symbol %0d", probe - boundary, symbol));
+      end
+      checked++;
+      if (checked <= 2 || checked % 20 == 0)
+        $display("[%0t] window of symbol %0d ends within %0d before and %0d after the first path's last sample, %0d symbols checked",
+                 $time, symbol, early, late, checked);
+    end
+    source.hold_at = '1;
+    $display("[%0t] window at the first path for %0d symbols, up to symbol %0d", $time, checked, last_symbol);
+  endtask
+
+  // A second path inside the guard, weaker than 5/3 of the first, from
+  // rst_n. From TIMING_LOCK on the window must end at the first path at every
+  // symbol, and every packet delivered must be clean.
+  task automatic run_window_echo(string name);
+    realtime drain;
+
+    new_phase();
+    if (source.period_ns == 0)
+      source.period_ns = adc_period;
+    switch_case(name);
+    source.loop = 0;
+    bring_up(1);
+    start_samples();
+    poll_until_status(16'h0001, 30.0 * symbol_samples * 16 * adc_period, "TIMING_LOCK");
+    $display("[%0t] %s: TIMING_LOCK after %0d symbols, frame start at symbol %0d", $time, name, source.symbols,
+             frame_offset());
+
+    // every symbol end but the file's last two
+    rule = RULE_WINDOW_ECHO;
+    check_window_span(guard_samples, int'(LATE_SAMPLES), case_symbols - 2);
+
+    // packets from the first one clean
+    rule = RULE_ECHO_PACKETS;
+    drain = 4.0 * symbol_samples * 16 * adc_period;
+    while (receiver.matched < packets_needed) begin
+      if (receiver.errored > 0)
+        fail($sformatf("%s: packet %0d of the TS port has ts_err (%0d matched before it)", name, receiver.received,
+                       receiver.matched));
+      if (source.finished && $realtime > source.last_strobe + drain)
+        fail($sformatf("%s: %0d packets matched, %0d needed (%0d received, %0d with ts_err)", name,
+                       receiver.matched, packets_needed, receiver.received, receiver.errored));
+      poll();
+    end
+    if (receiver.first_index != param_int("first_packet_sequence", 0) || receiver.errored > 0)
+      fail($sformatf("%s: first packet delivered is number %0d of the stream, expected %0d, and %0d with ts_err", name,
+                     receiver.first_index, param_int("first_packet_sequence", 0), receiver.errored));
+    rule = "";
+    $display("[%0t] %s: %0d packets clean from number %0d", $time, name, receiver.matched, receiver.first_index);
+    source.pause();
+    check_samples_final();
+    finish_checks(0);
+    switch_case("short");
+    source.loop = 1;
+    pass();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run selection and watchdog
   //--------------------------------------------------------------------------
@@ -2043,6 +2279,27 @@ module minke_tb;
     handed_test = 0;
   end
 
+  // window_echo_quarter
+  initial forever begin
+    wait (handed_test == 15);
+    run_window_echo("window_echo_quarter");
+    handed_test = 0;
+  end
+
+  // window_echo_sixteenth
+  initial forever begin
+    wait (handed_test == 16);
+    run_window_echo("window_echo_sixteenth");
+    handed_test = 0;
+  end
+
+  // layer_unsupported
+  initial forever begin
+    wait (handed_test == 17);
+    run_layer_unsupported();
+    handed_test = 0;
+  end
+
   initial begin
     realtime limit;
     string rest;
@@ -2088,12 +2345,19 @@ module minke_tb;
           source.loop = 1;
         end
         // These play cases of their own and leave the short case loaded.
-        "window_guard", "acquire_settle": begin
+        "window_guard", "acquire_settle", "window_echo_quarter", "window_echo_sixteenth",
+        "layer_unsupported": begin
           if (i > 0 && case_name != "short")
             fail($sformatf("looped-case test %s cannot follow a data test", phases[i]));
           case_name = "short";
           source.loop = 1;
-          own_case_symbols += phases[i] == "window_guard" ? 120 : 240;
+          case (phases[i])
+            "window_guard": own_case_symbols += 120;
+            "acquire_settle": own_case_symbols += 240;
+            "window_echo_quarter": own_case_symbols += 190;
+            "window_echo_sixteenth": own_case_symbols += 170;
+            default: own_case_symbols += 420;
+          endcase
         end
         default: fail($sformatf("unknown test %s", phases[i]));
       endcase
@@ -2150,6 +2414,9 @@ module minke_tb;
         "meet": hand_off(12);
         "bist": hand_off(13);
         "unsupported": hand_off(14);
+        "window_echo_quarter": hand_off(15);
+        "window_echo_sixteenth": hand_off(16);
+        "layer_unsupported": hand_off(17);
         "window_guard": hand_off(1);
         "acquire_settle": hand_off(2);
         // LAYER_MANUAL written at frame 1 positions 84 and 95
