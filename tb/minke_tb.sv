@@ -1692,8 +1692,10 @@ module minke_tb;
         fail($sformatf("STATUS 0x%04h at frame 2 position %0d: DECODING set in a frame that took LAYER_MANUAL 0x%04h",
                        status, source.symbols - frame2, unsupported));
       end
+      // A packet before the frame 3 restart breaks the restart rule once the
+      // layer is supported again.
       if (receiver.received > 0) begin
-        rule = RULE_UNSUPPORTED_FRAME;
+        rule = written_back ? RULE_RESTART : RULE_UNSUPPORTED_FRAME;
         fail($sformatf("packet on the TS port at frame 2 position %0d, in a frame that took LAYER_MANUAL 0x%04h (%s)",
                        source.symbols - frame2, unsupported,
                        receiver.first_index < 0 ? "not in the stream" : $sformatf("number %0d", receiver.first_index)));
