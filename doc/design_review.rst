@@ -11,7 +11,8 @@ requirements and the specification added the rows C6 and C7. The plan of
 release 1.1, which lowers the peak power from 41.47 mW to 35.0 mW at the
 same function, clock and outline, was read against the records of release
 1.0 and added the rows P1 to P5. Cases at the ports of release 1.1 that break
-the interface specification added the rows F1 to F7.
+the interface specification added the rows F1 to F7, and cases at the ports of
+the RTL with those repairs added F8 and F9.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +352,27 @@ the interface specification added the rows F1 to F7.
      - trial ``spi-input`` at global route (``runs/spi-input.rst``); slack
        check of sign-off run ``r15_record`` on ``r15`` (+0.340 ns on
        ``spi_mosi``, ``func``, slow)
+   * - F8
+     - A second path of about the first's power inside the guard at 1/16 to
+       1/4. The metric is nearly flat between the paths, the search took its
+       best block anywhere there, and tracking's small bias brought the
+       window back by about a sample in eight symbols, so it ended up to 64
+       samples late for over a hundred symbols and packets were lost.
+     - high
+     - From guard 1/16 up a coarse step of G/4 moves the window early while
+       an early window wins, and each acquisition step sums two symbols with
+       twice the tracking bias for each sample of spacing. Outside the search
+       the center window needs 3/8 of its energy, which a window at the first
+       path keeps (specification, Window placement).
+     - bench tests ``window_echo_quarter`` and ``window_echo_sixteenth``
+       (window end at every symbol from ``TIMING_LOCK`` on, and every packet)
+   * - F9
+     - ``LAYER_MANUAL`` unsupported while decoding, then supported again. A
+       frame with an unsupported layer sends no cells, so ``DECODING`` never
+       fell, the decoders kept their state and released old packets, and
+       then flagged packets, when the layer came back.
+     - medium
+     - The demapper stops as soon as the estimator takes an unsupported
+       layer at a frame start, and then starts only at a frame's first cell,
+       since the time deinterleaver still holds cells of the frame before.
+     - bench test ``layer_unsupported``
