@@ -212,7 +212,7 @@ route: droute
 	  "flow/scripts/eco_fix.tcl $(CONFIG) $(SDC) $(BUILD_DIR)/6_2_fix.odb" \
 	  env ECO_PART=hold ECO_IN=6_2_fix ECO_OUT=6_3_hold $(OPENROAD) flow/scripts/eco_fix.tcl
 	@$(STAGE) eco_antenna "$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef" \
-	  "flow/scripts/eco_antenna.tcl $(CONFIG) $(BUILD_DIR)/6_3_hold.odb" \
+	  "flow/scripts/eco_antenna.tcl flow/scripts/via_spacing.tcl $(CONFIG) $(BUILD_DIR)/6_3_hold.odb" \
 	  $(OPENROAD) flow/scripts/eco_antenna.tcl
 	@$(STAGE) route_image "$(BUILD_DIR)/reports/route.png" \
 	  "flow/scripts/image.tcl $(BUILD_DIR)/6_final.odb" \

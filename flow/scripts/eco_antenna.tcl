@@ -342,6 +342,9 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "eco_antenna: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
 }
+# Move apart via cuts of different nets at the minimum spacing
+source [file join [file dirname [info script]] via_spacing.tcl]
+
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
