@@ -124,6 +124,7 @@ module front_end (
   sum_t                      metric_energy;
   sum_t                      bias_source;
   sum_t                      bias_shifted;
+  logic [3:0]                bias_shift;
   sum_t                      bias_offset;
   sum_t                      bias_sum;
   sum_t                      biased_energy;
@@ -480,16 +481,17 @@ module front_end (
     endcase
   end
 
-  // Favour the early window by 1/(4G) of its energy
+  // Favour the early window by 3/(8G) of its energy
   // An echo inside the guard leaves the metric flat from the first path to
   // the echo, and unbiased votes let the window drift to the echo and take in
-  // the next symbol. The window energy grows with G, so the shift does too,
-  // which keeps the offset at a quarter of the metric step of one sample at
-  // every guard. The offset is registered a step ahead of its use. The
-  // acquisition steps from guard 1/16 up take twice that for each sample of
-  // spacing, so that a plateau between two paths leads back to the first.
+  // the next symbol. The window energy grows with G, so the shifts do too,
+  // which keeps the offset at 3/8 of the metric step of one sample at every
+  // guard. The offset is registered a step ahead of its use. The acquisition
+  // steps from guard 1/16 up take half a step for each sample of spacing, so
+  // that a plateau between two paths leads back to the first.
   assign bias_source = (step == 4'd7) ? early_energy : late_energy;
-  assign bias_shifted = bias_source >>> (4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) + 4'd1 : 4'd0));
+  assign bias_shift = 4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) + 4'd1 : 4'd0);
+  assign bias_shifted = (bias_source >>> bias_shift) + (fine ? bias_source >>> (bias_shift + 4'd1) : sum_t'(0));
   assign bias_offset = (step == 4'd7) ? ~bias_shifted : bias_shifted;
   assign bias_sum = bias_source + bias_offset + sum_t'(step == 4'd7);
 
