@@ -290,9 +290,10 @@ the RTL with those repairs added F8 and F9.
        of a sample at 1/8 and two at 1/4, so the window walked early and
        decoding failed after about 530 symbols at 1/4.
      - high
-     - The bias shift is 6 + GUARD, a quarter of a one-sample step at every
-       guard, so the window stays at the first path while the second has
-       less than 5/3 of its power (specification, Window placement).
+     - The bias follows the guard, 3/8 of a one-sample step at every guard
+       (shifts by 6 + GUARD and 7 + GUARD), so the window stays at the first
+       path while the second has less than 5/3 of its power (specification,
+       Window placement).
      - bench test ``window_guard`` (window end at 24 symbol ends at guard
        1/4 and at 1/8)
    * - F2

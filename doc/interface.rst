@@ -142,8 +142,8 @@ AGC loop       acquired and decoded every packet           not acquired or not d
 open           24, 40 (four runs), 64, 128, 200 and 256    16 and below (no ``TIMING_LOCK``
                (256 with 2.3 corrected bytes a packet)     in 30 symbols), 20 (window placed
                                                            in the next guard)
-closed         4, 8 and 16 at ``AGC_LEVEL`` 0x800, through 400 at ``AGC_LEVEL`` 0x800
-               a tuner of 40 dB gain range                 acquired, but its first five
+closed         4, 8 and 16 at ``AGC_LEVEL`` 0x800,         400 at ``AGC_LEVEL`` 0x800
+               through a tuner of 40 dB gain range         acquired, but its first five
                                                            packets came with ``ts_err``
 =============  ==========================================  ===================================
 
@@ -319,7 +319,9 @@ bytes of the first decoded frame fill the byte deinterleaver, so the first packe
 TS port is the one whose sync byte is byte 2,447 of that frame (bytes counted
 from 0 at the frame's first byte, with sync bytes at 203, 407 and so on). The
 same holds for the first frame decoded after ``DECODING`` has fallen and is set
-again without a reset.
+again without a reset. A frame with an unsupported layer stops the decoders at
+its start, so the last symbols of the frame before it, which the time
+deinterleaver still holds, give no packets.
 For any ``INTERLEAVE``, I = 0 included, the time deinterleaver still holds cells
 from before acquisition for up to ``95 x I + 20`` symbols, and the packets decoded from
 them are not valid.
@@ -350,7 +352,8 @@ the next guard interval. Tracking keeps it there at every guard, because a
 move of one sample either way costs more of the window metric than the bias
 towards the early window gives (specification, Window placement). The metric
 scatters from symbol to symbol, so the window ends one sample early in some
-symbols (up to a quarter of them), and two samples early now and then. It
+symbols (about a fifth of them at guards 1/32 and 1/16, and up to half at
+1/4), and two samples early now and then. It
 follows a sampling clock offset one sample at a time. The testbench shows timing tracking
 following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
 ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no

@@ -241,34 +241,32 @@ Window placement
   few LSB of input passes for a guard copy.
 
   Each tracking vote raises the early window's metric and lowers the late
-  window's by 1/(4G) of their window energy, a right shift by 6 + ``GUARD``.
-  An echo inside the guard leaves the metric nearly flat from the first path
-  to the echo, and unbiased votes walk the window toward the echo until it
-  takes in the next symbol's first samples. With powers P1 and P2 of the
-  first and second path in each component, a window of G samples has an
-  energy of 2G(P1 + P2), so the offset is (P1 + P2)/2 at every guard. A move
-  of one sample changes the metric by the samples that enter or leave the
-  guard copy, whatever G is. The early window loses one sample of both paths
-  and is 2(P1 + P2) below the center's metric in the mean, four times the
-  offset, so it never wins in the mean. The late window loses one sample of
-  the first path and gains one of the second, and is 2(P1 - P2) below the
-  center's, so the window stays at the first path while 2(P2 - P1) is below
-  (P1 + P2)/2, that is while P2 is below 5/3 P1. A fixed fraction of the
-  energy would not hold this rule, because the window energy grows with G
-  while the step of one sample does not. The metrics of single symbols
-  scatter about these means, so on one path the window ends one sample
-  early in some symbols, and now and then two.
+  window's by 3/(8G) of their window energy, the sum of right shifts by
+  6 + ``GUARD`` and 7 + ``GUARD``. An echo inside the guard leaves the metric
+  nearly flat from the first path to the echo, and unbiased votes walk the
+  window toward the echo until it takes in the next symbol's first samples.
+  With powers P1 and P2 of the first and second path in each component, a
+  window of G samples has an energy of 2G(P1 + P2), so the offset is
+  3(P1 + P2)/4 at every guard. A move of one sample changes the metric by the
+  samples that enter or leave the guard copy, whatever G is. The early window
+  loses one sample of both paths and is 2(P1 + P2) below the center's metric
+  in the mean, more than twice the offset, so it does not win in the mean.
+  The late window loses one sample of the first path and gains one of the
+  second, and is 2(P1 - P2) below the center's, so in the mean the window
+  stays at the first path while 2(P2 - P1) is below 3(P1 + P2)/4, that is
+  while P2 is below 11/5 P1. A fixed fraction of the energy would not hold
+  this rule, because the window energy grows with G while the step of one
+  sample does not. The metrics of single symbols scatter about these means,
+  and the margin over the 5/3 of the interface specification keeps that
+  scatter from walking the window late. On one path the scatter makes the window end one sample early in some
+  symbols, and two now and then.
 
   The coarse and halving steps from guard 1/16 up take an offset of 1/(2G)
-  of the window energy for each sample of spacing, twice the tracking rate.
-  Between the two paths the early window then leads by (3 P1 - P2) for each
-  sample of spacing, so acquisition ends at the first path while P2 is below
-  3 P1, and tracking then holds the 5/3 rule. On one path the early window
-  still trails the center by half the metric step of each sample. In the
-  testbench's data run on the ``echo_strong`` case (``+test=qam16_r34
-  +case=echo_strong``, echo of 0.9 at 3 samples) the window ends with the
-  symbol's last sample from symbol 13 on. Without the offset it ended 2
-  samples after it from symbol 31 on.
+  of the window energy for each sample of spacing, half a step. Between the
+  two paths the early window then leads by (3 P1 - P2) for each sample of
+  spacing, so acquisition ends at the first path while P2 is below 3 P1. On
+  one path the early window still trails the center by half the metric step
+  of each sample.
 
 FFT output
   ``fft_out_valid``, ``fft_out_bin[8:0]``, ``fft_out_re[15:0]``,
@@ -1017,7 +1015,7 @@ review, each with a bench test:
 ========================================  ==========================================================
 change                                    reason
 ========================================  ==========================================================
-Vote bias shifted by 6 + ``GUARD``        the window walked early on a clean path at guard 1/8 and
+Vote bias that follows ``GUARD``          the window walked early on a clean path at guard 1/8 and
 (``front_end``)                           1/4 (F1)
 Search and lock only on the guard         acquisition held a timing without the correlation while
 correlation, search repeated, rounded     the AGC ramped or before the DC average settled (F3)
@@ -1036,5 +1034,23 @@ the lost-frame flag (``sys_ctl``)
 ========================================  ==========================================================
 
 After it, synthesis gives 84,638 cells, 73,137 without synthesis buffers, and
-1,207,403 um² of cell area (flow run ``r15``). The RTL is frozen again after
-this batch.
+1,207,403 um² of cell area (flow run ``r15``).
+
+A second batch followed, the rows F8 and F9, together with a recoding that
+keeps the register names through synthesis:
+
+========================================  ==========================================================
+change                                    reason
+========================================  ==========================================================
+Coarse acquisition step, two-symbol       a second path of about the first's power left the window
+steps, 3/8 correlation threshold and      up to 64 samples late for over a hundred symbols (F8)
+3/8 tracking bias (``front_end``)
+Stop at a frame with an unsupported       ``DECODING`` stayed set and old packets came out after the
+layer, restart at a frame's first cell    layer was supported again (F9)
+(``demap``)
+Delay lines and queue as packed arrays    synthesis mapped the unpacked arrays as memories and the
+(``demap``), twiddle table kept apart     flip-flops lost their RTL names, which the sign-off's
+until mapping (``fft_twiddle_rom``)       register comparison needs
+========================================  ==========================================================
+
+The RTL is frozen again after this batch.
