@@ -19,7 +19,7 @@ CONFIG := flow/config.tcl flow/scripts/common.tcl
 SDC := $(sort $(wildcard flow/sdc/*.sdc)) $(SDC_FILE)
 
 .PHONY: all synth floorplan scan pdn gpl place image cts grt droute route gds views review timing-table signoff check-flow check-floorplan \
-  check-floorplan-cases ci ci-flow ci-signoff ci-early unit clean
+  check-floorplan-cases ci ci-flow ci-signoff ci-early unit window-runs clean
 
 all: place
 
@@ -251,6 +251,10 @@ check-floorplan-cases: place
 unit:
 	@test -f tests/unit/run.sh || { echo "unit: tests/unit/run.sh is missing"; exit 1; }
 	bash tests/unit/run.sh
+
+# Window placement of the front end on two-path channels (not part of CI)
+window-runs:
+	python3 tests/unit/window_runs.py --runs 60 --seed 100 --jobs 4
 
 # Continuous integration
 ci-signoff:
