@@ -227,9 +227,9 @@ On `r14` the main DRC deck has no TM2.bR marker.
 
 ## Release 1.2, in work
 
-Main carries repairs of release 1.1 that are not laid out yet, so its RTL and
-constraints are not the ones of the signed-off chip. They are the rows F1 to
-F7 of the design review:
+Main carries repairs of release 1.1 that are laid out but not signed off, so
+its RTL and constraints are not the ones of the signed-off chip. They are the
+rows F1 to F9 of the design review:
 
 - the FFT window no longer walks early on a clean path at guard 1/8 and 1/4
   (F1);
@@ -242,28 +242,53 @@ F7 of the design review:
 - a frame begun while `rst_n` is low is lost, as the interface states (F6);
 - the SPI inputs are timed from the falling edge of `spi_sclk`, 5 ns before
   the sampling edge, and the flow bounds the test modes' hold repair so that
-  the window is kept (F7, `runs/spi-input.rst`).
+  the window is kept (F7, `runs/spi-input.rst`);
+- with a second path of up to 5/3 of the first's power inside the guard, the
+  window ends at the first path from `TIMING_LOCK` on (F8): a coarse step and
+  two-symbol steps in acquisition from guard 1/16 up, a correlation
+  threshold of 3/8 outside the search, and a tracking offset of 3/8 of a
+  one-sample step (specification, Window placement);
+- `DECODING` falls at a frame with an unsupported layer, and decoding starts
+  again at a frame's first cell (F9).
 
-Each repair has a bench test that fails on the RTL of release 1.1 and passes
-on main (`doc/design_review.rst`, rows F1 to F6).
+Each repair has a bench test that fails on the RTL before it and passes on
+main (`doc/design_review.rst`, rows F1 to F9). `make window-runs` plays 67
+two-path channels through the front end alone: 66 keep the window rule on
+main, against 58 before F8 (`runs/window-runs.rst`).
 
-Flow run `r15` lays out main (`runs/r15.rst`). The sign-off run
-`r15_record` (`make signoff SIGNOFF_ARGS=--record`, `runs/r15/r15_record.txt`)
-reads SIGNOFF FAIL, so release 1.2 is not signed off:
+Two changes answer the misses of the sign-off run on `r15` (below). The
+demapper's delay lines and queue are packed arrays, and the FFT's twiddle
+table keeps its own hierarchy until mapping, so that every flip-flop keeps
+its RTL name. The misses of the `rtl` check were these registers. The
+stage `eco_antenna` ends with `flow/scripts/via_spacing.tcl`, which moves
+apart via cuts of two nets that face each other at the minimum spacing.
+Magic, which sign-off's `lvs` check uses to read the GDS, grows and merges
+such cuts into one contact, and that was the short of `r15` and `r16`
+(Via1 cuts of `_050447_` and `_050077_` 0.220 um apart at the pins of
+`_124051_`). On a copy of `r16` the step found that pair alone and moved the
+via to its pin centre with no new router marker. With
+`VIA_SPACING_CHECK_ONLY=1` it fails on the unedited copy.
+
+Flow run `r17` lays out main at e23bc16 (`runs/r17.rst`). No sign-off run
+has judged it yet, so release 1.2 is not signed off. Until a sign-off run
+passes on the chip of main, release 1.1 remains the signed-off chip, and
+`signoff/pending` lists each miss.
+
+The sign-off run `r15_record` (`make signoff SIGNOFF_ARGS=--record`,
+`runs/r15/r15_record.txt`) on `r15`, which carried F1 to F7, read SIGNOFF
+FAIL:
 
 | check | result on `r15` |
 |---|---|
 | 26 checks, slack and DRC among them | pass: setup +0.340 ns (`spi_mosi` from the falling edge, `func`, slow), hold +0.096 ns (fast), 25.14 mW, 0 DRC markers in the main and extra decks |
-| `rtl` | fails: 160 of 10,084 registers unproved, 130 of them in the demapper's delay lines, whose netlist names synthesis changes |
-| `lvs` | fails: 28 of 29 items, one short reported between two inputs of one gate, whose place was not found in the GDS |
+| `rtl` | fails: 160 of 10,084 registers unproved, in the demapper's delay lines and the FFT's weights, whose netlist names synthesis changed |
+| `lvs` | fails: 28 of 29 items, one short between two inputs of one gate (the via pair above) |
 | `mutants` | open: 25 of 30 (below) |
 | own scripts | pass except `own-antenna`: one gate inside `ce_ram1` at a cumulative ratio of 204.5 against 200 |
 
 Flow run `r16` is `r15` with four more diodes at the `ce_ram1` pins nearest
-that gate, made by the stage `eco_antenna`, and `own-antenna` passes on it
-with no marker (3,909 s). Run `r16_lvs` (`--only lvs`) reports the same
-short on it. No full sign-off run has judged `r16` yet. Until a sign-off run passes on the chip of main, release 1.1 remains
-the signed-off chip, and `signoff/pending` lists each miss.
+that gate, and `own-antenna` passes on it with no marker (3,909 s). Run
+`r16_lvs` (`--only lvs`) reports the same short on it.
 
 ## Release 1.0
 
@@ -314,28 +339,41 @@ Open, and released with these misses:
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
 - Mutants: on main, 25 of 30 of the draw over all modules are caught, under the 85% bar, and the control
-  draw passes (run `ci1` on the tree of 1a4c882). The repairs moved the draw, and release 1.1 caught 26
-  of 30. Mutants 3, 7 and 26 were run in the mutant bench of `ci1` with and without the mutant on cases
-  chosen for each, and 23 and 24 were read from the runs of `ci1`. None gave a difference that a rule of
+  draw passes with 18 of 20 (run `ci3` on the tree of 8083edb, the same five survivors as run `ci1` on
+  1a4c882, where the clock-gate one was numbered 23). The repairs moved the draw, and release 1.1 caught
+  26 of 30. Mutants 3, 7 and 26 were run in the mutant bench of `ci1` with and without the mutant on cases
+  chosen for each, and 22 and 24 were read from the runs of `ci1`. None gave a difference that a rule of
   the documents forbids, so no test was added. Mutant 3 (`u_tdi.length_next`
   not reset) changes no port, because the stale length is replaced before the first cell arrives. Mutant 7
   (one bit of the trial compare of the offset search's run at AC carrier 244) only delays `FREQ_LOCK` by a
-  symbol or two. Mutant 23 (the estimator's clock-gate enable held on) changes only power. Mutant 24 (one
+  symbol or two. Mutant 22 (the estimator's clock-gate enable held on) changes only power. Mutant 24 (one
   bit of a Viterbi branch difference) and mutant 26 (one CORDIC step of the TMCC carrier turn reversed
   after a window move of +1 sample) change decisions only under noise, and the documents state no
   decoding threshold or TMCC error rate. The miss stands in `signoff/pending` (`minke:mutants:all`), so CI
   reads it as open.
 - Gaps that the mutant study showed, not mended:
   - Every bench case uses an interleave length of 0, so no top-level test decodes with I = 1, 2 or 4.
-  - The specification's Pilot control section says a decision of the offset search is taken every 8
-    symbols, while the RTL decides as soon as a trial reaches 36 votes.
-  - In a probe case at -7.6 carriers (not in the repository), `STATUS` read 0x0082, `FREQ_LOCK` before
-    `TIMING_LOCK`, against the order that the interface specification's Operation section gives.
   - The unit bench of `pilot_ctl` holds `fe_slip` at 0, so the TMCC turn and its 1-degree rule are not
     exercised there.
-- The bench runs take 1,450 s in all on main (run `ci1`: bench 715 s, coverage 823 s and mutants 4,127 s
-  of wall time, beside a flow run), against 238 s on f04e27a. The new tests each need a frame or more of
-  samples. CI therefore takes well over its 20-minute aim.
+- Found with the repairs of rows F8 and F9, not mended:
+  - `make window-runs` misses one channel of 67 (guard 1/4, a second path of 1.45 at 5.9 samples, up to
+    5 samples late), and one passing channel ends 15 to 17 samples early with a second path near the end
+    of the guard, where only a few of those samples are free of its previous symbol. Decoding of that
+    channel was not run (`runs/window-runs.rst`).
+  - The restart after an unsupported frame was run only at I = 0. With I above 0 the time deinterleaver
+    holds cells of earlier frames, frame starts among them, and that restart was not run.
+  - The input level table of the interface specification (AGC) was measured before row F8 and not
+    measured again.
+  - The bench's TS receiver skips a flagged packet that comes before the first match, and the window
+    tests with a second path measure no burst against `BURST_LAST`.
+  - The issue case at guard 1/8 (a second path of 0.87 at 26.2 samples) kept the window on the RTL
+    before row F8 at every second-path phase tried in the bench, so it is a window run and not a bench
+    test. The guard 1/4 bench case uses the second-path phase at which that RTL failed.
+  - A comment in `pilot_ctl` says the offset is known after three clean symbol pairs. It takes four.
+    The RTL was left as laid out.
+- The bench runs take 1,948 s in all on main (run `ci3`: bench 680 s, coverage 779 s and mutants 5,617 s
+  of wall time, at low priority beside a flow run), against 238 s on f04e27a. The new tests each need a
+  frame or more of samples. CI therefore takes well over its 20-minute aim.
 - The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
   not at hand here (specification, Standard and its tables).
