@@ -298,6 +298,15 @@ puts "eco_antenna: [llength $touched] nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_antenna_congestion.rpt
 detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1
+
+# Mend antennas of the rerouted nets
+# A fanout split moves loads onto a new wire, which can break the ratio.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/eco_antenna_drc.rpt -verbose 1
+  incr round
+}
 set antenna_nets [check_antennas -report_file $reports/eco_antenna_antennas.txt]
 if {$antenna_nets != 0} {
   error "eco_antenna: the router's antenna check finds $antenna_nets nets over the ratio after the ECO's route"
