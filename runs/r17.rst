@@ -32,11 +32,53 @@ electrical ECO (1,446 s)   15 macro outputs buffered, 2 late ``capture``
                            ``func`` and ``bist``, +0.342 ns in ``shift``
                            and ``capture``; hold -0.050 ns in the test
                            modes, which the hold ECO takes
+hold ECO (779 s)           342 cells; hold +0.078 ns in ``func`` and
+                           ``bist`` and +0.039 ns in ``shift`` and
+                           ``capture`` at the fast corner
+``eco_antenna`` (397 s)    stopped: after its route the router's antenna
+                           check found 2 nets over the ratio (below)
+``eco_antenna`` again      41 macro-pin diodes, 1 fanout buffer, one
+(861 s, d38a162)           antenna round with 2 diodes, then 0 nets over
+                           the ratio; via spacing moved 1 pair (below)
 =========================  ===============================================
+
+.. image:: r17/route.png
+
+The picture shows ``r17`` after ``eco_antenna``, with the same macro rows
+and keep-out as ``r14`` and ``r15``.
 
 Each stage's figures are the flow's own, from its log. The worst ``clk``
 path after global route runs from ``fill_count[0]`` to the data sums of
 ``ce_freq_pass``, as on ``r15``.
+
+Antennas after the fanout split
+-------------------------------
+
+The stage split one net over the fanout limit and put a ``sg13g2_buf_8``
+at the centre of the moved loads. Routed again, the new net ``net30838``
+ran on Metal3 at a cumulative ratio of 829.2 against 200, and a scan
+enable net of the ``tdi`` collars reached 204.3::
+
+   Net: net30838
+     Pin:   fanout28788/A (sg13g2_buf_1)
+       Layer: Metal3
+         Cumulative area ratio:  829.21
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The stage now runs up to three rounds of ``repair_antennas`` and
+``detailed_route`` before its check, as the other ECO stages do (d38a162),
+and ``eco_antenna`` and the stages after it ran again.
+
+Via spacing
+-----------
+
+The step at the end of ``eco_antenna`` read 665,202 wire cuts and found one
+pair of another pair of nets than on ``r15``, which the lvs check would
+again have read as a short::
+
+   via_spacing: pair Via1 _069529_ (1261.475, 1044.985) and _069531_ (1261.885, 1044.985), gap 0.220 um
+   via_spacing: moved Via1 _069531_ (1261.885, 1044.985) to (1261.920, 1044.985), beside _069529_ at (1261.475, 1044.985), gap 0.220 to 0.255 um
+   via_spacing: 0 pairs left after 1 moves, 36.9 s
 
 Two points for the sign-off run
 -------------------------------

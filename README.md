@@ -269,8 +269,14 @@ such cuts into one contact, and that was the short of `r15` and `r16`
 via to its pin centre with no new router marker. With
 `VIA_SPACING_CHECK_ONLY=1` it fails on the unedited copy.
 
-Flow run `r17` lays out main at e23bc16 (`runs/r17.rst`). No sign-off run
-has judged it yet, so release 1.2 is not signed off. Until a sign-off run
+Flow run `r17` lays out main at e23bc16, with `eco_antenna` of d38a162
+(`runs/r17.rst`): no overflow at global route, 0 router violations, setup
++0.034 ns in `func` after the electrical ECO, hold +0.078 ns (`func`) and
++0.039 ns (test modes) at the fast corner after the hold ECO, no antenna
+over the ratio, and one via pair moved by the via spacing step. Its
+`spi_cs_n` recovery path reads 0.00 ns and one `capture` hold endpoint
+-0.087 ns at the slow corner in the flow's own timing. No sign-off run has
+judged it yet, so release 1.2 is not signed off. Until a sign-off run
 passes on the chip of main, release 1.1 remains the signed-off chip, and
 `signoff/pending` lists each miss.
 
