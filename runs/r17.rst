@@ -40,6 +40,7 @@ hold ECO (779 s)           342 cells; hold +0.078 ns in ``func`` and
 ``eco_antenna`` again      41 macro-pin diodes, 1 fanout buffer, one
 (861 s, d38a162)           antenna round with 2 diodes, then 0 nets over
                            the ratio; via spacing moved 1 pair (below)
+stream-out (1,450 s)       the kit's density rules pass
 =========================  ===============================================
 
 .. image:: r17/route.png
