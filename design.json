@@ -93,7 +93,7 @@
     "plusargs": [
       "+test=workload",
       "+test=layer_change_b,offset2,qpsk_r23",
-      "+test=qam16_r78",
+      "+test=qam16_r78,neighbours",
       "+test=layer_change_a,window_move",
       "+test=window_move +case=tmcc_move",
       "+test=silence,qam16_r34,qam16_r34_low_snr",

@@ -39,21 +39,55 @@ def ofdm_waveform(carriers, guard, taps, sfo_ppm, chunk=1024):
     return out
 
 
-def apply_channel(signal, snr_db, offset_carriers, seed):
-    """Add the frequency offset and white noise at a CNR over the 433 carriers."""
+def neighbour_segments(length, guard, step_degrees, seed):
+    """QPSK on the carriers of the neighbouring segments, in step with the segment.
+
+    The tuner's filter passes carriers -40 to -1 and 433 to 471 of the
+    segments on either side, at the data carriers' power and with the same
+    guard. Carrier -1 is left empty because it falls in a bin of the integer
+    offset search (AC carrier 7 at a trial of -8). Each carrier starts at a
+    random QPSK point and turns by step_degrees from one symbol to the next.
+    """
+    rng = np.random.default_rng(seed)
+    symbol_length = t.FFT_SIZE + guard
+    carriers = np.concatenate((np.arange(-40, -1), np.arange(t.NUM_CARRIERS, t.NUM_CARRIERS + 39)))
+    frequency = (carriers - t.DC_CARRIER) / t.FFT_SIZE
+    count = -(-length // symbol_length)
+    first = np.exp(1j * np.pi / 4 * (2 * rng.integers(0, 4, len(carriers)) + 1))
+    turn = np.exp(1j * np.deg2rad(step_degrees) * np.arange(count))
+    values = np.outer(turn, first)
+    n = np.arange(length)
+    symbol = n // symbol_length
+    local = n - symbol * symbol_length - guard
+    phase = np.exp(2j * np.pi * np.outer(local, frequency))
+    return np.sum(values[symbol] * phase, axis=1) / np.sqrt(t.FFT_SIZE)
+
+
+def apply_channel(signal, snr_db, offset_carriers, seed, neighbours=None):
+    """Add the frequency offset and white noise at a CNR over the 433 carriers.
+
+    The noise is set from signal alone, so that neighbours, added ahead of
+    the offset, leave it as it is without them.
+    """
     rng = np.random.default_rng(seed)
     n = np.arange(len(signal))
-    shifted = signal * np.exp(2j * np.pi * offset_carriers * n / t.FFT_SIZE)
+    received = signal if neighbours is None else signal + neighbours
+    shifted = received * np.exp(2j * np.pi * offset_carriers * n / t.FFT_SIZE)
     power = np.mean(np.abs(signal) ** 2)
     noise_power = power / 10 ** (snr_db / 10) * t.FFT_SIZE / t.NUM_CARRIERS
     noise = rng.normal(size=(len(signal), 2)) @ np.array([1, 1j]) * np.sqrt(noise_power / 2)
     return shifted + noise
 
 
-def adc(signal, bits=10, rms_fraction=1 / 6):
-    """Quantize I and Q to two's complement with the rms at a fraction of full scale."""
+def adc(signal, bits=10, rms_fraction=1 / 6, reference=None):
+    """Quantize I and Q to two's complement with the rms at a fraction of full scale.
+
+    The rms is taken from reference when it is given, so that a signal with
+    neighbours keeps the scale of the same signal without them.
+    """
     full = 2 ** (bits - 1)
-    rms = np.sqrt(np.mean(signal.real ** 2 + signal.imag ** 2) / 2)
+    level = signal if reference is None else reference
+    rms = np.sqrt(np.mean(level.real ** 2 + level.imag ** 2) / 2)
     scaled = signal * (full * rms_fraction / rms)
     i = np.clip(np.round(scaled.real), -full, full - 1).astype(int)
     q = np.clip(np.round(scaled.imag), -full, full - 1).astype(int)

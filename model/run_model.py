@@ -130,6 +130,21 @@ CASES = {
     "layer_unsupported": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=60.0,
                               taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0,
                               symbols=466, min_packets=0, seed=84),
+    # The same segment and noise without and with the carriers of the
+    # neighbouring segments that the tuner passes. Those carriers turn by
+    # the degrees given in neighbours from symbol to symbol, so a vote taken
+    # from their bins, at twice the differential phase, would be for the
+    # trial there in one case and against it in the other. The ADC scale is
+    # set from the segment alone.
+    "neighbours_clean": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
+                             taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0,
+                             symbols=20, min_packets=0, seed=91),
+    "neighbours_steady": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
+                              taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, neighbours=0,
+                              symbols=20, min_packets=0, seed=91),
+    "neighbours_turning": dict(guard="1/32", modulation="16QAM", rate="7/8", snr_db=30.0,
+                               taps=[(0, 1.0)], offset=0.0, sfo_ppm=0.0, neighbours=90,
+                               symbols=20, min_packets=0, seed=91),
 }
 
 
@@ -348,10 +363,17 @@ def run(name, write=None, decode=True, stored=None):
     if case.get("loop"):
         waveform = waveform[:case["symbols"] * (t.FFT_SIZE + guard)]
     noisy = channel.apply_channel(waveform, case["snr_db"], case["offset"], case["seed"])
+    reference = None
+    if "neighbours" in case:
+        reference = noisy
+        neighbours = channel.neighbour_segments(len(waveform), guard, case["neighbours"], case["seed"])
+        noisy = channel.apply_channel(waveform, case["snr_db"], case["offset"], case["seed"], neighbours)
+        print(f"channel: carriers -40 to -2 and 433 to 471 of the neighbouring segments added, "
+              f"turning by {case['neighbours']} degrees a symbol")
     if "adc_rms" in case:
-        i, q = channel.adc(noisy, rms_fraction=case["adc_rms"] / 512)
+        i, q = channel.adc(noisy, rms_fraction=case["adc_rms"] / 512, reference=reference)
     else:
-        i, q = channel.adc(noisy)
+        i, q = channel.adc(noisy, reference=reference)
     sent = {packet - tx.carried.start: tx.packets[packet] for packet in tx.carried}
     if stored:
         i, q = channel.read_samples(os.path.join(stored, "samples.hex"))

@@ -2126,6 +2126,74 @@ module minke_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Integer offset beside the neighbouring segments
+  //--------------------------------------------------------------------------
+
+  localparam string RULE_NEIGHBOURS =
+    "interface specification, STATUS, FREQ_LOCK: a bin that no trial reaches gives no vote, and the carriers of a neighbouring segment outside the trial bins move no decision";
+
+  // The decision falls after a symbol's burst and STATUS is read every 3.5 us,
+  // under 8 samples, so the same decision is seen within a poll or two in
+  // every case. A decision one symbol later is 528 samples late at guard 1/32.
+  localparam int NEIGHBOUR_SLACK_SAMPLES = 64;
+
+  // Play a case from rst_n until FREQ_LOCK, and give the samples sent by
+  // then and the integer field of FREQ_OFFSET
+  task automatic lock_frequency(string name, output int unsigned samples, output int whole);
+    logic [15:0] offset;
+
+    new_phase();
+    if (source.period_ns == 0)
+      source.period_ns = adc_period;
+    switch_case(name);
+    source.loop = 0;
+    bring_up(1);
+    start_samples();
+    while (!status[1]) begin
+      if (source.finished)
+        fail($sformatf("%s: FREQ_LOCK not set within the %0d symbols of the case (STATUS 0x%04h)", name,
+                       case_symbols, status));
+      poll();
+    end
+    samples = source.sent;
+    read_reg(FREQ_OFFSET, offset);
+    whole = int'($signed(offset[4:0]));
+    $display("[%0t] %s: FREQ_LOCK after %0d samples (symbol %0d), FREQ_OFFSET 0x%04h, integer %0d", $time, name,
+             samples, source.symbols, offset, whole);
+    source.pause();
+  endtask
+
+  // The same segment without and with the carriers of its neighbours, whose
+  // bins lie outside every trial of the search. Steady carriers would vote
+  // for the trial at their bin and turning ones against it.
+  task automatic run_neighbours();
+    string names[2] = '{"neighbours_steady", "neighbours_turning"};
+    int unsigned clean_samples;
+    int unsigned samples;
+    int clean_whole;
+    int whole;
+
+    // lock without the neighbours
+    lock_frequency("neighbours_clean", clean_samples, clean_whole);
+
+    // lock with them, on the same segment and noise
+    foreach (names[i]) begin
+      rule = RULE_NEIGHBOURS;
+      lock_frequency(names[i], samples, whole);
+      $display("[%0t] %s: FREQ_LOCK %0d samples after the case without neighbours, integer offset %0d", $time,
+               names[i], int'(samples) - int'(clean_samples), whole);
+      if (samples > clean_samples + NEIGHBOUR_SLACK_SAMPLES || samples + NEIGHBOUR_SLACK_SAMPLES < clean_samples)
+        fail($sformatf("%s: FREQ_LOCK after %0d samples, %0d without the neighbouring segments", names[i],
+                       samples, clean_samples));
+      if (whole != clean_whole || whole != int'(offset_carriers))
+        fail($sformatf("%s: integer offset %0d, %0d without the neighbouring segments, case offset %0.3f",
+                       names[i], whole, clean_whole, offset_carriers));
+      rule = "";
+    end
+    pass();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection and watchdog
   //--------------------------------------------------------------------------
 
@@ -2302,6 +2370,13 @@ module minke_tb;
     handed_test = 0;
   end
 
+  // neighbours
+  initial forever begin
+    wait (handed_test == 18);
+    run_neighbours();
+    handed_test = 0;
+  end
+
   initial begin
     realtime limit;
     string rest;
@@ -2361,6 +2436,12 @@ module minke_tb;
             default: own_case_symbols += 420;
           endcase
         end
+        // This one plays cases of its own and may follow a data test.
+        "neighbours": begin
+          if (i == 0)
+            case_name = "neighbours_clean";
+          own_case_symbols += 80;
+        end
         default: fail($sformatf("unknown test %s", phases[i]));
       endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2377,7 +2458,7 @@ module minke_tb;
                deliverable, param_int("samples", 0));
     // Guard 1/4 and the long echo need only a few packets, and the next
     // packet serves the CORE_RESET in a packet.
-    if (test_name == "qam16_r78" && packets_needed > 3)
+    if (phases[0] == "qam16_r78" && packets_needed > 3)
       packets_needed = 3;
     void'($value$plusargs("packets=%d", packets_needed));
     $display("test %s: case %s, clk %0.3f ns, adc_clk %0.3f ns, %0d packets needed", test_name, case_name,
@@ -2397,7 +2478,7 @@ module minke_tb;
     for (phase = 0; phase < phases.size(); phase++) begin
       $display("[%0t] phase %s", $time, phases[phase]);
       new_phase();
-      if (phase > 0 && !source.loop)
+      if (phase > 0 && !source.loop && phases[phase] != "neighbours")
         switch_case(phases[phase]);
       case (phases[phase])
         "workload": run_data(1, 1);
@@ -2419,6 +2500,7 @@ module minke_tb;
         "window_echo_quarter": hand_off(15);
         "window_echo_sixteenth": hand_off(16);
         "layer_unsupported": hand_off(17);
+        "neighbours": hand_off(18);
         "window_guard": hand_off(1);
         "acquire_settle": hand_off(2);
         // LAYER_MANUAL written at frame 1 positions 84 and 95
