@@ -226,9 +226,9 @@ bit  name              meaning
                        tries offsets of -8 to +8 carriers from the current one. In each symbol
                        pair, every TMCC and AC1 carrier gives the trial at its bin one vote, a
                        unit vector at twice its differential phase in steps of 90 degrees.
-                       A bin that no trial reaches gives no vote, and the carriers of a
-                       neighbouring segment that the tuner passes outside the trial bins
-                       move no decision.
+                       Bins that no trial reaches give no vote, so the carriers of a
+                       neighbouring segment that the tuner passes there do not move the
+                       decision.
                        After every symbol, the trial with the largest ``|re| + |im|`` of its
                        votes (the lowest on a tie) decides when that is 36 or more, and the
                        offset moves by it. After the first decision a trial of 0 decides

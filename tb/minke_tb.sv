@@ -2130,7 +2130,7 @@ module minke_tb;
   //--------------------------------------------------------------------------
 
   localparam string RULE_NEIGHBOURS =
-    "interface specification, STATUS, FREQ_LOCK: a bin that no trial reaches gives no vote, and the carriers of a neighbouring segment outside the trial bins move no decision";
+    "interface specification, STATUS, FREQ_LOCK: bins that no trial reaches give no vote, so the carriers of a neighbouring segment that the tuner passes there do not move the decision";
 
   // The decision falls after a symbol's burst and STATUS is read every 3.5 us,
   // under 8 samples, so the same decision is seen within a poll or two in
