@@ -39,8 +39,23 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${cl
 # On r15 the deck found one more gate in ce_ram1, at a cumulative ratio of
 # 204.5, 5 to 8 um inside the macro between the pins A_BM[0] and A_DIN[1],
 # so both pins and their BIST twins get a diode too.
+# On r17 the deck found two gates of ce_ram0 at 205.7 and 204.5, 35 and
+# 27 um inside the macro, beside the pins of the address bits 6 and 7 and
+# beside the enables and the address bits 0 and 1. Each pin within 3.5 um
+# in x of a marker gets a diode. It also found the input of place13172, a
+# buffer that a TopMetal1 route joins to its driver, at 200.6.
 set diode_pins {
   u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
+  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[6]
+  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[6]
+  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[7]
+  u_core.u_chan_est.ce_ram0.u_macro A_MEN
+  u_core.u_chan_est.ce_ram0.u_macro A_BIST_MEN
+  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[0]
+  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[1]
+  u_core.u_chan_est.ce_ram0.u_macro A_BIST_EN
+  u_core.u_chan_est.ce_ram0.u_macro A_WEN
+  place13172 A
   u_core.u_chan_est.ce_ram1.u_macro A_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BIST_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BM[0]
@@ -58,12 +73,39 @@ foreach {macro bits ports} {
   }
 }
 
+# Bring the Viterbi macro's clock back inside R8
+# The electrical ECO delays a macro clock that leads its pin-edge registers
+# by more than 0.9 ns. On r17 it put a sg13g2_dlygate4sd1_1 ahead of the
+# branch of vit_ram, which was 1.023 ns ahead, and left it 0.694 ns ahead
+# by the own clock-skew check, under R8's 0.7 ns. With sg13g2_buf_1 in
+# that place the check reads 0.807 ns on a copy of r17.
+set trim_macro u_core.u_viterbi.vit_ram.u_macro
+set trim_branch ""
+foreach iterm [[[[$block findInst $trim_macro] findITerm A_CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trim_branch [$iterm getInst]
+  }
+}
+set trim_cell ""
+if {$trim_branch ne ""} {
+  foreach iterm [[[$trim_branch findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set trim_cell [$iterm getInst]
+    }
+  }
+}
+if {$trim_cell eq "" || [[$trim_cell getMaster] getName] ne "sg13g2_dlygate4sd1_1"} {
+  error "eco_antenna: no sg13g2_dlygate4sd1_1 ahead of the clock branch of $trim_macro"
+}
+
 # Record where every cell stands
 foreach inst [$block getInsts] {
   set location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+$trim_cell swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+puts "eco_antenna: [$trim_cell getName] ahead of [$trim_branch getName] for $trim_macro is now sg13g2_buf_1"
 
 # Place a diode just outside the macro edge that holds the pin
 set diode_master [[ord::get_db] findMaster $antenna_cell]
