@@ -97,5 +97,115 @@ corner::
 
 The stage adds no cell where less than 2 ns of setup slack is left. This
 is the first stage of the ``spi_cs_n`` synchronizer, which row F6 resets
-with the lost-frame flag. Neither point was judged by sign-off before the
-record landed.
+with the lost-frame flag.
+
+Record run ``r17_record``
+-------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on ``r17`` at commit 8d25ffa took
+10,393 s to its last check (``runs/r17/r17_record.txt``). It read SIGNOFF
+FAIL, with 26 checks passing. The checks ``rtl`` and ``lvs`` failed on one
+item each, and only because their pending rows from ``r15`` were left with
+nothing failing under them. Every register matches the RTL, and lvs finds no
+short. The two points above pass in sign-off's own timing:
+
+==========================  =====================================================
+figure                      ``r17_record``
+==========================  =====================================================
+worst setup (slow, func)    +0.188 ns, the ``spi_cs_n`` recovery path to
+                            ``u_slave.count[3]``; ``spi_mosi`` +0.423 ns, core
+                            registers +0.768 ns
+worst hold                  +0.066 ns (``shift`` and ``capture``, fast); the
+                            ``capture`` endpoint above holds by more than
+                            +0.275 ns at the slow corner
+electrical, clocks          37 of 37, 32 of 32
+power                       24.67 mW
+DRC                         3 of 3 items, no marker in the main, density and
+                            extra decks
+mutants                     open, 25 of 30, the survivors of run ``ci3``
+==========================  =====================================================
+
+Two own scripts of the same make run failed:
+
+- ``own-clock-skew``: ``vit_ram`` 0.694 ns ahead of its pin-edge registers,
+  under R8's 0.7 ns. The electrical ECO had found it 1.023 ns ahead and put
+  a ``sg13g2_dlygate4sd1_1`` ahead of its clock branch.
+- ``own-antenna``: two gates of ``ce_ram0`` at cumulative ratios of 205.7
+  and 204.5, 35 and 27 um inside the macro above its address and enable
+  pins, and the input of the buffer ``place13172`` at 200.6, which a
+  TopMetal1 wire joins to its driver.
+
+``r18``: the own-script misses mended
+--------------------------------------
+
+``r18`` is ``r17`` with ``eco_antenna`` of e18f13a, run by ``make route gds
+views`` in the same build folder, so only that stage, the picture,
+stream-out and the views ran again. The stage swaps the trim cell of
+``vit_ram`` for a ``sg13g2_buf_1`` and puts diodes at the nine ``ce_ram0``
+pins within 3.5 um in x of the two gates and at ``place13172/A``. On a copy
+of ``r17`` the swap alone gave 0.807 ns in ``own-clock-skew``, and
+``sg13g2_buf_2`` 0.863 ns.
+
+===========================  ==============================================
+stage                        result
+===========================  ==============================================
+``eco_antenna`` (1,043 s)    51 macro-pin and buffer diodes, 1 fanout
+                             buffer, 56 nets routed again, 0 router
+                             violations, 0 nets over the antenna ratio;
+                             via spacing moved the same Via1 pair as on
+                             ``r17``
+stream-out (1,680 s)         the kit's density rules pass
+``own-clock-skew``           32 of 32 macro clock pins at 0.728 to
+                             0.892 ns, ``vit_ram`` 0.811 ns
+===========================  ==============================================
+
+Release run ``r18_release``
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on ``r18`` at commit 08bb5ca
+(``runs/r17/r18_release.txt``) reads SIGNOFF PASS: 30 checks pass, 4 are
+not applicable, and the record check finds 21 of 21 figures within 2% of
+``r17_record``'s. At this size the release run leaves out the kit's extra
+DRC decks, which ran on ``r17`` in ``r17_record`` with no marker and were
+not run on ``r18``.
+
+==========================  ==============================================
+figure                      ``r18_release``
+==========================  ==============================================
+worst setup (slow)          +0.188 ns, ``spi_cs_n`` recovery in ``func``;
+                            core registers +0.768 ns
+worst hold (fast)           +0.066 ns, ``shift`` and ``capture``
+power                       24.67 mW (goal 35.0 mW)
+IR drop                     VDD 0.23%, VSS 0.15%
+mutants                     26 of 30 (86.7%), control 18 of 20
+coverage                    97.4% lines, 97.2% branches
+rtl, lvs, DRC               7 of 7, 29 of 29, 3 of 3
+==========================  ==============================================
+
+The bench test ``neighbours`` caught mutant 7 in its run
+``test=qam16_r78,neighbours``::
+
+   BENCH FAIL neighbours_steady: FREQ_LOCK after 4346 samples, 4869 without the neighbouring segments, ...
+
+The own scripts ran in the same make run. Its ``own-bist-gatesim`` stopped
+when the Verilator build ran out of its 1,800 s at low priority beside the
+sign-off command, and passed when run again on its own (14 of 14 macros).
+``own-antenna`` ran on its own beside the sign-off command
+(``make own-checks OWN_CHECK_TARGETS=own-antenna``), and the copy inside
+the make run was stopped. Current density reads ``r18_release``'s IR
+output: every supply segment and via within 38.0% of its DC limit at 1.25
+times peak power.
+
+``own-antenna`` fails (4,617 s). The gate of ``ce_ram0`` above the address
+bits 6 and 7 still reads 205.7 on Metal3 to TopMetal2 (10 markers), while
+the gate beside the enables and the input of ``place13172`` are clear. The
+diodes at the four pins of the bits 6 and 7 did not change its ratio, so the
+gate hangs on another pin, and release 1.2 is not signed off::
+
+   own-antenna: Ant.b_Metal3, cumulative ratio 205.7, polygon: (2385.925,2279.625;2385.925,2280.61;2386.055,2280.61;2386.055,2279.625)
+   own-antenna: FAIL 10 markers
+
+The nearest inputs without a diode are ``A_BM[15]`` and ``A_BIST_BM[15]``,
+10.6 and 12.0 um away in x. The next layout needs a diode at the pin that
+feeds the gate, then stream-out, ``own-antenna`` and a release run again.
+

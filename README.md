@@ -9,13 +9,14 @@ core clock of 89.4 MHz (11.186 ns), 14 single- and two-port SRAM macros and a
 ring of 69 pads. An SPI slave gives access to the registers, and a scan and
 memory BIST mode serve production test.
 
-![Routed chip](runs/r13/route-r14.png)
+![Routed chip](runs/r18/route.png)
 
-The picture shows the routed chip of flow run `r14`, release 1.1: the five
+The picture shows the routed chip of flow run `r18`, the release 1.2 candidate: the five
 time deinterleaver macros along the north and south edges, the FFT, carrier
 store and estimator macros in the two inner rows, the logic between them,
-and the fuse keep-out in the south-west corner. Release 1.0's chip
-(`route-8`) is pictured in `runs/route.png`.
+and the fuse keep-out in the south-west corner. Release 1.1's chip (`r14`) is
+pictured in `runs/r13/route-r14.png`, and release 1.0's (`route-8`) in
+`runs/route.png`.
 
 ## Documents
 
@@ -23,7 +24,7 @@ and the fuse keep-out in the south-west corner. Release 1.0's chip
 |---|---|
 | `doc/spec.rst` | units, memories, burst schedule, clocks, resets, modes, pads, floorplan and power grid |
 | `doc/interface.rst` | ports, SPI frame, register map, TS timing and reset behaviour |
-| `doc/design_review.rst` | review findings R1 to R9, C1 to C7, P1 to P5 and F1 to F7 with their fixes and tests |
+| `doc/design_review.rst` | review findings R1 to R9, C1 to C7, P1 to P5 and F1 to F9 with their fixes and tests |
 | `doc/integration.rst` | pins and pad order, clocks, port timing, reset sequence, SPI and TS timing, test modes, peak power and grid figures, fuse keep-out |
 | `runs/README.md` | the flow runs that decided something, with their figures |
 
@@ -84,8 +85,11 @@ the gated pin-edge registers of a macro that is late. The other mends hold in mo
 `shift`, `capture` and `func` with the fast corner alone loaded, as sign-off
 times it. The last, `eco_antenna`, keeps signal wires on TopMetal2 5.2 um off the
 wide supply straps (the net is routed again under an obstruction) and puts
-diodes beside the listed macro input groups that the antenna check with
-diode credit per layer flags. `make gds`
+diodes beside the listed macro input groups and cell inputs that the
+antenna check with diode credit per layer flags. It also turns the
+electrical ECO's trim delay cell ahead of the Viterbi macro's clock branch
+into a buffer, since that cell left the macro 0.694 ns ahead on `r17`,
+under R8. `make gds`
 streams the chip with the kit's seal ring and density fill, and `make views`
 writes the hand-off views into `build/minke/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners (each from an
@@ -123,47 +127,50 @@ of CI. `signoff/pending` lists what stays open.
 
 ## Targets and results
 
-Figures of release 1.1 come from flow run `r14` and its release sign-off
-run `r14_release`, made with `--release` on a clean checkout of commit
-aa4b352 (`runs/r13/r14_release.txt`), and from the own scripts run on
-`r14`, unless a cell names another run. The release run compares its main
-figures with `runs/signoff.csv`, which run `r13_record` wrote with
-`--record` on `r13`, the same chip before the stage `eco_antenna` of
-7595d14 (`runs/r13.rst`). Figures of release 1.0 come from flow run
-`route-8` and its release run `r8_release` (commit e625adb).
-`runs/README.md` holds the run table and the records.
+Figures of the release 1.2 candidate come from flow run `r18` and its release sign-off
+run `r18_release`, made with `make signoff SIGNOFF_ARGS=--release` at
+commit 08bb5ca (`runs/r17/r18_release.txt`), and from the own scripts run on
+`r18`, unless a cell names another run. The release run compares its main
+figures with `runs/signoff.csv`, which run `r17_record` wrote with
+`--record` on `r17`, the same chip before the stage `eco_antenna` of
+e18f13a (`runs/r17.rst`). Figures of release 1.1 come from flow run `r14`
+and its release run `r14_release` (commit aa4b352). `runs/README.md` holds
+the run table and the records.
 
-| target | limit | release 1.1 (`r14`, `r14_release`) | release 1.0 (`route-8`, `r8_release`) | check |
+| target | limit | release 1.2 candidate (`r18`, `r18_release`) | release 1.1 (`r14`, `r14_release`) | check |
 |---|---|---|---|---|
-| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner; worst +0.262 ns (`spi_miso` output in `shift`), core registers +1.308 ns | met in every mode and corner, worst +0.623 ns | slack |
-| hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.080 ns (`bist`, fast) | met, worst +0.097 ns | slack |
-| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | as 1.1 | slack |
-| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode | 40 of 40 | sdc |
+| core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner; worst +0.188 ns (`spi_cs_n` recovery in `func` and `bist`), `spi_mosi` from the falling edge +0.423 ns, core registers +0.768 ns | met, worst +0.262 ns (`spi_miso` output in `shift`), core registers +1.308 ns | slack |
+| hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.066 ns (`shift` and `capture`, fast) | met, worst +0.080 ns | slack |
+| capture outputs | 10% of the period | not timed at speed: the capture protocol strobes no output between launch and capture (specification, At-speed capture); output hold met | as 1.2 | slack |
+| port budgets and derates | the specification's (sdc check) | 40 of 40 items pass in every mode; the SPI inputs timed from the falling edge of `spi_sclk` (row F7) | 40 of 40, the SPI inputs from the rising edge | sdc |
 | slew, capacitance, fanout | Liberty's and the SDC's | 37 of 37 items pass | 37 of 37 | electrical |
-| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 32 of 32 items pass; clock pin slew at most 128.8 ps, `capture` port skew 0.308 ns | 32 of 32 | clocks |
-| peak power | 35.0 mW, goal of release 1.1 (workload's worst burst, typical corner, mode `func`) | 25.26 mW | 41.47 mW | power, goals |
+| clock pin slew, port skew | 150 ps at typical; 0.5 ns from the mean | 32 of 32 items pass | 32 of 32 | clocks |
+| peak power | 35.0 mW (workload's worst burst, typical corner, mode `func`) | 24.67 mW | 25.26 mW | power, goals |
 | burst | 12,000 cycles; 10,174 cycles, goal of release 1.1 | 10,174 cycles (bench run `test=workload`) | 10,174 cycles | bench, goals |
-| cells | 33,000 planned, 66,000 ceiling | 84,102 after synthesis, 72,562 standard cells in the floorplan, `CMAC_COUNT` = 2 | 84,109 after synthesis, 72,695 without synthesis buffers | synthesis, `own-utilization` |
-| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um (13,674,612 um2), core 2977.92 x 2974.86 um | the same | goals, `pad-table` |
-| core utilization | 52% starting, then the outline is held | 53.10% of the core less the keep-out | 53.11% | `own-utilization` |
-| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations, no open, no short, no antenna violation | 0 router violations in 2,614 s (`route-6`), no overflow, no open, no antenna violation | routing, antenna |
-| antennas with diode credit per layer | the kit's ratio of 200 | no marker (37 diodes at three address pin groups; `r13` had gates up to 253.0 without them) | no marker | `own-antenna` |
+| cells | 33,000 planned, 66,000 ceiling | 86,042 after synthesis by sign-off's count (85,516 by the flow's), 74,403 standard cells in the floorplan | 84,102 after synthesis, 72,562 in the floorplan | synthesis, `own-utilization` |
+| die | square, 69 pads, held outline of the first freeze | 3697.92 x 3697.92 um, core 2977.92 x 2974.86 um | the same | goals, `pad-table` |
+| core utilization | 52% starting, then the outline is held | 53.29% of the core less the keep-out | 53.10% | `own-utilization` |
+| routing | all seven metals, only Metal5 and up over the SRAMs | 0 router violations, no open, no short, no antenna violation | the same | routing, antenna |
+| antennas with diode credit per layer | the kit's ratio of 200 | fails: one gate of `ce_ram0` at a cumulative ratio of 205.7 (10 markers on Metal3 to TopMetal2), 35 um inside the macro above its address bits 6 and 7; the other two gates that `r17` showed are gone | no marker | `own-antenna` |
 | density | the kit's density deck | passes | passes | drc |
-| DRC and LVS | clean | DRC: 0 violations in the kit's main decks (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, noted and not counted); the release run leaves out the extra decks at this size, and `r14_drc` (`--only drc`, `runs/r13/r14_drc.txt`) ran them on `r14` with no marker; LVS: 29 of 29 items pass | DRC clean in the main deck, the extra decks clean on `route-6`; LVS 29 of 29 | drc, lvs |
-| flow against sign-off timing | - | TNS 0 in every mode and corner; worst slacks 0.010 to 0.050 ns below sign-off's, and 0.279 ns below in `capture` setup at slow (`runs/r13/timing-r14.txt`) | 0.017 to 0.039 ns below, 0.291 ns in `capture` at slow | `timing-table` recipe |
-| scan | 8 chains | 10,197 flip-flops in 8 chains; every chain shifts at its full length | 10,181 flip-flops | `own-scan-shift` |
+| DRC and LVS | clean | DRC: 0 violations in the kit's main decks (843 Pad.fR markers where a bond pad meets its I/O cell, a recommended rule, not counted); the release run leaves out the extra decks at this size, and `r17_record` ran them on `r17` with no marker; LVS: 29 of 29 items pass | DRC clean, the extra decks clean in `r14_drc`; LVS 29 of 29 | drc, lvs |
+| RTL against netlist | every register's next state | 7 of 7 items, every register paired | 6 of 6 | rtl, equiv, gatesim |
+| scan | 8 chains | 10,204 flip-flops in 8 chains; every chain shifts at its full length | 10,197 flip-flops | `own-scan-shift` |
 | testbench | every run passes | 12 of 12 runs on the RTL (17 of 17 items), and on the synthesized and final netlists from four starts each (24 of 24 items) | the same | bench, gatesim |
-| memory BIST | passes on the final netlist | 14 of 14 macros pass | 14 of 14 (`BIST_PASS` 0x3FFF) | `own-bist-gatesim` |
-| coverage | 90% lines and branches | 97.5% lines, 97.0% branches | 97.5%, 97.0% | coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 | the same | mutants |
-| macro clock offset (R8) | 0.7 to 0.9 ns | 32 of 32 macro clock pins inside, 0.750 to 0.897 ns | 4 of 32 outside (`ce_ram0` 0.589 and 0.680 ns, `ce_ram1` 1.053 ns) | `own-clock-skew` |
-| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | VDD 0.193% and VSS 0.156% at peak; current density at most 45.5% of the DC limit at 1.25 times, on Metal1 cell rails | VDD 0.278%, VSS 0.232%; current density at most 39.3% | ir, `own-current-density` |
+| memory BIST | passes on the final netlist | 14 of 14 macros pass | 14 of 14 | `own-bist-gatesim` |
+| coverage | 90% lines and branches | 97.4% lines, 97.2% branches | 97.5% lines, 97.0% branches | coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 (90%) | 26 of 30, control 18 of 20 | mutants |
+| macro clock offset (R8) | 0.7 to 0.9 ns | 32 of 32 macro clock pins inside, 0.728 to 0.892 ns | 32 of 32, 0.750 to 0.897 ns | `own-clock-skew` |
+| IR drop and current density | 2% and 70% of the DC limit at 1.25 times peak power | VDD 0.23% and VSS 0.15% at peak; current density at most 38.0% of the DC limit at 1.25 times peak power | VDD 0.193%, VSS 0.156%; current density at most 45.5% | ir, `own-current-density` |
 | pads | 69, sides and supply pairs of the requirements | every rule passes | every rule passes | `pad-table` |
 | hand-off views | read back against the netlist | GDS, LEF, Liberty and SPEF at three corners, netlist and four SDCs pass | pass | `views-check` |
 
-The own scripts ran on `r14` as `make own-checks` does, with current density
-reading `r14_release`'s IR output; the utilization check reads the
-floorplan database of the same build folder.
+The own scripts ran on `r18` in the make run of `r18_release`, except two.
+`own-bist-gatesim` stopped there when its Verilator build ran out of its
+1,800 s at low priority, and passed when run again on its own. `own-antenna`
+ran on its own beside the sign-off command (`make own-checks
+OWN_CHECK_TARGETS=own-antenna`, 4,617 s), and it fails. Current density
+reads `r18_release`'s IR output.
 
 ## Release 1.1
 
@@ -225,11 +232,21 @@ marked on `r13`; `make gds views` ran that stage and the ones after it in a
 copy of `r13`'s build folder, since the stage checksums matched the rest.
 On `r14` the main DRC deck has no TM2.bR marker.
 
-## Release 1.2, in work
+## Release 1.2, candidate
 
-Main carries repairs of release 1.1 that are laid out but not signed off, so
-its RTL and constraints are not the ones of the signed-off chip. They are the
-rows F1 to F9 of the design review:
+The candidate for release 1.2 of `minke_chip` is commit 08bb5ca and the chip
+of flow run `r18`. `make signoff SIGNOFF_ARGS=--release` on that commit (run
+`r18_release`, `runs/r17/r18_release.txt`) reads SIGNOFF PASS. 30 checks
+pass, the goals (24.67 mW against 35.0 mW, a burst of 10,174 cycles) and the
+record check among them (21 of 21 figures against `r17_record`'s). Every own
+script passes on `r18`, R8 among them, but `own-antenna`: one gate inside
+`ce_ram0` reads a cumulative ratio of 205.7 against 200 (below). By the
+requirements' rule, SIGNOFF PASS and every own script passing, release 1.2
+is therefore not signed off, and release 1.1 (`r14_release`) remains the
+signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
+
+Release 1.2 carries the repairs of release 1.1 in the rows F1 to F9 of the
+design review:
 
 - the FFT window no longer walks early on a clean path at guard 1/8 and 1/4
   (F1);
@@ -252,49 +269,54 @@ rows F1 to F9 of the design review:
   again at a frame's first cell (F9).
 
 Each repair has a bench test that fails on the RTL before it and passes on
-main (`doc/design_review.rst`, rows F1 to F9). `make window-runs` plays 67
-two-path channels through the front end alone: 66 keep the window rule on
-main, against 58 before F8 (`runs/window-runs.rst`).
+the release (`doc/design_review.rst`, rows F1 to F9). `make window-runs` plays
+67 two-path channels through the front end alone: 66 keep the window rule,
+against 58 before F8 (`runs/window-runs.rst`).
 
-Two changes answer the misses of the sign-off run on `r15` (below). The
-demapper's delay lines and queue are packed arrays, and the FFT's twiddle
-table keeps its own hierarchy until mapping, so that every flip-flop keeps
-its RTL name. The misses of the `rtl` check were these registers. The
-stage `eco_antenna` ends with `flow/scripts/via_spacing.tcl`, which moves
-apart via cuts of two nets that face each other at the minimum spacing.
-Magic, which sign-off's `lvs` check uses to read the GDS, grows and merges
-such cuts into one contact, and that was the short of `r15` and `r16`
-(Via1 cuts of `_050447_` and `_050077_` 0.220 um apart at the pins of
-`_124051_`). On a copy of `r16` the step found that pair alone and moved the
-via to its pin centre with no new router marker. With
-`VIA_SPACING_CHECK_ONLY=1` it fails on the unedited copy.
+| figure | release 1.1 (`r14_release`) | release 1.2 candidate (`r18_release`) |
+|---|---|---|
+| power, workload's worst burst, typical | 25.26 mW | 24.67 mW |
+| burst | 10,174 cycles | 10,174 cycles |
+| worst setup slack (core registers, slow) | +1.308 ns | +0.768 ns (`ce_freq_pass` data sums) |
+| worst setup slack (all paths) | +0.262 ns (`spi_miso` output in `shift`) | +0.188 ns (`spi_cs_n` recovery in `func`) |
+| worst hold slack (fast) | +0.080 ns | +0.066 ns |
+| electrical, clocks | 37 of 37, 32 of 32 | 37 of 37, 32 of 32 |
+| IR drop VDD / VSS | 0.193% / 0.156% | 0.23% / 0.15% |
+| R8 (own clock-skew check) | 32 of 32 inside, 0.750 to 0.897 ns | 32 of 32 inside, 0.728 to 0.892 ns |
+| DRC, LVS | clean, 29 of 29 | clean in the main decks, 29 of 29 |
+| mutants | 26 of 30, control 18 of 20 | 26 of 30, control 18 of 20 |
 
-Flow run `r17` lays out main at e23bc16, with `eco_antenna` of d38a162
-(`runs/r17.rst`): no overflow at global route, 0 router violations, setup
-+0.034 ns in `func` after the electrical ECO, hold +0.078 ns (`func`) and
-+0.039 ns (test modes) at the fast corner after the hold ECO, no antenna
-over the ratio, and one via pair moved by the via spacing step. Its
-`spi_cs_n` recovery path reads 0.00 ns and one `capture` hold endpoint
--0.087 ns at the slow corner in the flow's own timing. No sign-off run has
-judged it yet, so release 1.2 is not signed off. Until a sign-off run
-passes on the chip of main, release 1.1 remains the signed-off chip, and
-`signoff/pending` lists each miss.
+The sign-off runs on `r15` and `r17` showed what the layout of the repairs
+needed beyond them (`runs/r15.rst`, `runs/r17.rst`):
 
-The sign-off run `r15_record` (`make signoff SIGNOFF_ARGS=--record`,
-`runs/r15/r15_record.txt`) on `r15`, which carried F1 to F7, read SIGNOFF
-FAIL:
-
-| check | result on `r15` |
-|---|---|
-| 26 checks, slack and DRC among them | pass: setup +0.340 ns (`spi_mosi` from the falling edge, `func`, slow), hold +0.096 ns (fast), 25.14 mW, 0 DRC markers in the main and extra decks |
-| `rtl` | fails: 160 of 10,084 registers unproved, in the demapper's delay lines and the FFT's weights, whose netlist names synthesis changed |
-| `lvs` | fails: 28 of 29 items, one short between two inputs of one gate (the via pair above) |
-| `mutants` | open: 25 of 30 (below) |
-| own scripts | pass except `own-antenna`: one gate inside `ce_ram1` at a cumulative ratio of 204.5 against 200 |
-
-Flow run `r16` is `r15` with four more diodes at the `ce_ram1` pins nearest
-that gate, and `own-antenna` passes on it with no marker (3,909 s). Run
-`r16_lvs` (`--only lvs`) reports the same short on it.
+- The demapper's delay lines and queue are packed arrays, and the FFT's
+  twiddle table keeps its own hierarchy until mapping, so that every
+  flip-flop keeps its RTL name. On `r15` the `rtl` check could not pair 160
+  registers whose netlist names synthesis had changed. `r17_record` pairs
+  every register.
+- The stage `eco_antenna` ends with `flow/scripts/via_spacing.tcl`, which
+  moves apart via cuts of two nets that face each other at the minimum
+  spacing. Magic, which sign-off's `lvs` check uses to read the GDS, grows
+  and merges such cuts into one contact, and that was the short of `r15` and
+  `r16`. With `VIA_SPACING_CHECK_ONLY=1` the step fails on the unedited copy
+  of `r16`. On `r17` it moved one new pair, and lvs found no short.
+- `r17_record` read every check of the command passing but mutants (25 of
+  30), while `own-clock-skew` (the Viterbi macro 0.694 ns ahead) and
+  `own-antenna` (two gates in `ce_ram0` at 205.7 and 204.5, one buffer input
+  at 200.6) failed. `r18` is `r17` with `eco_antenna` of e18f13a, which
+  turns the Viterbi macro's trim delay cell into a buffer and adds ten
+  diodes. On `r18` R8 is met and the buffer input and the `ce_ram0` gate
+  beside the enables are clear, but the `ce_ram0` gate above the address
+  bits 6 and 7 still reads 205.7. The diodes at `A_ADDR[6]`,
+  `A_BIST_ADDR[6]`, `A_ADDR[7]` and `A_BIST_ADDR[7]` left its ratio as it
+  was, so the gate hangs on another pin. The nearest other inputs are
+  `A_BM[15]` and `A_BIST_BM[15]`, 10.6 and 12.0 um away in x, as the bit
+  mask pins were beside the gate that `r15` showed in `ce_ram1`.
+- The bench test `neighbours` plays one segment without and with carriers
+  of the neighbouring segments outside every trial bin of the integer
+  offset search, and expects `FREQ_LOCK` after the same number of samples.
+  It catches the surviving mutant that let bins outside the segment vote,
+  which brought the mutants to 26 of 30.
 
 ## Release 1.0
 
@@ -319,22 +341,25 @@ clean checkout runs the same commands from synthesis on.
 
 Closed:
 
+- The sign-off command passes on the chip of release 1.2: run `r18_release` reads SIGNOFF PASS on `r18`
+  with `--release`, DRC and LVS clean, rtl pairing every register, mutants 26 of 30, 24.67 mW against
+  35.0 mW, and every own script but `own-antenna` passes on `r18`, R8 among them (32 of 32 macro clock
+  pins at 0.728 to 0.892 ns).
 - Release 1.1 is signed off: run `r14_release` reads SIGNOFF PASS in every mode and corner on `r14`, with
   DRC and LVS clean and the power and burst goals met (25.26 mW against 35.0 mW, 10,174 cycles), and every
   own script passes on `r14`, R8 among them (32 of 32 macro clock pins at 0.750 to 0.897 ns).
-- The kit's extra DRC decks, which the release run leaves out at this size, ran on `r14` in run `r14_drc`
-  (`--only drc`) with no marker (`runs/r13/r14_drc.txt`).
+- The kit's extra DRC decks ran on `r14` in run `r14_drc` (`--only drc`) with no marker
+  (`runs/r13/r14_drc.txt`), and on `r17` in run `r17_record` with no marker.
 - Release 1.0 (`r8_release` on `route-8`) read SIGNOFF PASS with every own script passing except R8.
 - Hand-off views (GDS, abstract LEF, netlist, Liberty and SPEF at three corners, SDC of four modes) with a
   read-back check, the pad table and picture, timing, IR and current-density records, and the integration
   notes (`doc/integration.rst`).
-- Full RTL of every unit with all 14 macros at their kit sizes, and the 69-pad ring in `minke_chip`. The RTL
-  is frozen again after the last batch of changes, the TMCC turn of review finding C6 among them (see the
-  specification's RTL freeze section).
+- Full RTL of every unit with all 14 macros at their kit sizes, and the 69-pad ring in `minke_chip`.
 - Top-level testbench (twelve runs, some chaining several tests) and unit benches of `tdi` and `pilot_ctl`
   pass on the RTL and in gate simulation of both netlists; coverage and mutants are in CI.
 - Review findings R1 to R9 and C1 to C6 are fixed (R8 on release 1.1); C7 is corrected in the specification;
-  P1 to P5 of the release 1.1 plan stand with their runs in the design review.
+  P1 to P5 of the release 1.1 plan stand with their runs in the design review; F1 to F9 are repaired in
+  release 1.2.
 - The clock tree is designed from the floorplan (`runs/cts-3.rst`), and the ECO stages work on extracted
   parasitics with each corner timed as sign-off times it (`runs/route-6.rst`).
 - The clock tree is designed for power and R8 (`runs/cts-4.rst`): release 1.1's clock network draws
@@ -342,21 +367,25 @@ Closed:
 
 Open, and released with these misses:
 
+- Release 1.2 is not signed off: `own-antenna` marks one gate inside `ce_ram0` at a cumulative ratio of
+  205.7 against 200 on `r18` (`runs/r17.rst`, `signoff/pending`). The next layout needs a diode at the pin
+  that feeds it, then stream-out, the own antenna deck and a release run again.
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
-- Mutants: on main, 25 of 30 of the draw over all modules are caught, under the 85% bar, and the control
-  draw passes with 18 of 20 (run `ci3` on the tree of 8083edb, the same five survivors as run `ci1` on
-  1a4c882, where the clock-gate one was numbered 23). The repairs moved the draw, and release 1.1 caught
-  26 of 30. Mutants 3, 7 and 26 were run in the mutant bench of `ci1` with and without the mutant on cases
-  chosen for each, and 22 and 24 were read from the runs of `ci1`. None gave a difference that a rule of
-  the documents forbids, so no test was added. Mutant 3 (`u_tdi.length_next`
-  not reset) changes no port, because the stale length is replaced before the first cell arrives. Mutant 7
-  (one bit of the trial compare of the offset search's run at AC carrier 244) only delays `FREQ_LOCK` by a
-  symbol or two. Mutant 22 (the estimator's clock-gate enable held on) changes only power. Mutant 24 (one
-  bit of a Viterbi branch difference) and mutant 26 (one CORDIC step of the TMCC carrier turn reversed
-  after a window move of +1 sample) change decisions only under noise, and the documents state no
-  decoding threshold or TMCC error rate. The miss stands in `signoff/pending` (`minke:mutants:all`), so CI
-  reads it as open.
+- Mutants: 26 of 30 of the draw over all modules are caught (86.7%, bar 85%) and 18 of 20 of the control draw
+  (run `r18_release`). The bench test `neighbours` catches the one that let bins outside the segment vote in
+  the integer offset search. Four of the draw over all modules survive. Mutant 3 (`u_tdi.length_next` not
+  reset) changes no port, because the stale length is replaced before the first cell arrives. Mutant 22
+  (the estimator's clock-gate enable held on) changes only power. Mutant 24 (one bit of a Viterbi branch
+  difference) and mutant 26 (one CORDIC step of the TMCC carrier turn reversed after a window move of
+  +1 sample) change decisions only under noise, and the documents state no decoding threshold or TMCC
+  error rate. These were run in the mutant bench of `ci1` (3 and 26 on cases chosen for each) or read from
+  its runs (22 and 24).
+- Weaknesses of the test `neighbours`: it catches a fault of this kind only because the decision on its
+  cases falls where one vote more or less moves it by a symbol; it leaves carrier -1 empty, although a
+  lower neighbouring segment puts a carrier there and that bin is a trial of AC carrier 7; and nothing
+  checks the specification's four pairs against a fixed point in the stream. The model's integer offset
+  search also takes the continual pilot at carrier 432, which the interface specification does not name.
 - Gaps that the mutant study showed, not mended:
   - Every bench case uses an interleave length of 0, so no top-level test decodes with I = 1, 2 or 4.
   - The unit bench of `pilot_ctl` holds `fe_slip` at 0, so the TMCC turn and its 1-degree rule are not
@@ -377,9 +406,9 @@ Open, and released with these misses:
     test. The guard 1/4 bench case uses the second-path phase at which that RTL failed.
   - A comment in `pilot_ctl` says the offset is known after three clean symbol pairs. It takes four.
     The RTL was left as laid out.
-- The bench runs take 1,948 s in all on main (run `ci3`: bench 680 s, coverage 779 s and mutants 5,617 s
-  of wall time, at low priority beside a flow run), against 238 s on f04e27a. The new tests each need a
-  frame or more of samples. CI therefore takes well over its 20-minute aim.
+- The bench runs take about 1,330 s in all (run `r17_record`), against 238 s on f04e27a. The tests added
+  with F1 to F9 each need a frame or more of samples, so CI takes about an hour against its 20-minute aim.
+- The flow-against-sign-off timing table (`make timing-table`) was not run on `r18`.
 - The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
   not at hand here (specification, Standard and its tables).
@@ -387,5 +416,5 @@ Open, and released with these misses:
 - In the power window of bench run `test=workload +adc_real` the demapper, the
   Viterbi decoder, the byte deinterleaver and the RS decoder are idle and the
   time deinterleaver only writes (`runs/gating.rst`), while the requirements
-  define peak power with the decoders running. The bench is locked for the
-  release 1.1 job, so the figure is kept by that window, and this stands open.
+  define peak power with the decoders running. The figure is kept by that
+  window, and this stands open.

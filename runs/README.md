@@ -34,7 +34,8 @@ the run. Runs use 8 OpenROAD threads.
 | `spi-input` | RTL of f04e27a with the SPI inputs timed from the falling edge of `spi_sclk`, to global route, with and without the test-mode hold repair bounded by the inputs' functional window (8928e08) | 84,102 | | 0 | the tree's test-mode hold repair had filled the 5 ns window with delay cells (`func` setup +0.03 ns at global route); bounded, +0.57 ns with capture hold +0.25 ns at fast; see `runs/spi-input.rst` |
 | `r15` | repairs F1 to F7 of release 1.1 (b150d0a), `make route`, 8 threads | 84,638 | +0.302 ns placed, +0.059 ns after the tree, +0.066 ns at global route | 0 | no overflow at global route; SPI input setup in `func` +0.22 ns, `spi_cs_n` recovery +1.12 ns at global route; 0 router violations in 4,990 s; WNS +0.275 ns after the route stage; ECO stages with a fanout split in `eco_antenna` (3930eaa); sign-off run `r15_record`: SIGNOFF FAIL, setup +0.340 ns, hold +0.096 ns, 25.14 mW, DRC 0, `rtl` and `lvs` (1 short) fail, mutants 25 of 30; `own-antenna` marks one gate in `ce_ram1` at 204.5; see `runs/r15.rst` |
 | `r16` | `r15` with diodes at four `ce_ram1` pins in `eco_antenna`, `make route gds views` in the same build folder | 84,638 | | 0 | only `eco_antenna` and later stages ran; `own-antenna` passes with no marker; `r16_lvs` (`--only lvs`) reports the same short; no full sign-off run yet; see `runs/r15.rst` |
-| `r17` | rows F1 to F9 and the register-name recoding (e23bc16), `eco_antenna` with antenna rounds and the via spacing step (d38a162), `make route gds views`, 8 threads | 85,516 | +0.029 ns placed, +0.254 ns after the tree, +0.082 ns at global route | 0 | no overflow at global route; 0 router violations in 4,488 s; setup +0.034 ns in `func` after the electrical ECO, `spi_cs_n` recovery 0.00 ns, one `capture` hold endpoint -0.087 ns at the slow corner; hold +0.078 ns at the fast corner; one via pair moved; no sign-off run yet; see `runs/r17.rst` |
+| `r17` | rows F1 to F9 and the register-name recoding (e23bc16), `eco_antenna` with antenna rounds and the via spacing step (d38a162), `make route gds views`, 8 threads | 85,516 | +0.029 ns placed, +0.254 ns after the tree, +0.082 ns at global route | 0 | no overflow at global route; 0 router violations in 4,488 s; setup +0.034 ns in `func` after the electrical ECO, `spi_cs_n` recovery 0.00 ns, one `capture` hold endpoint -0.087 ns at the slow corner; hold +0.078 ns at the fast corner; one via pair moved; record run `r17_record`: every check of the command passes but mutants (rtl and lvs failing only on stale pending rows), setup +0.188 ns, hold +0.066 ns, 24.67 mW, DRC 0; `own-clock-skew` (vit_ram 0.694 ns) and `own-antenna` (three gates up to 205.7) fail; see `runs/r17.rst` |
+| `r18` | `r17` with `eco_antenna` of e18f13a: the Viterbi macro's clock trim cell a buffer, diodes at nine `ce_ram0` pins and one buffer input, `make route gds views` in the same build folder | 85,516 | | 0 | 0 router violations and 0 antenna nets after the stage; R8 met (32 of 32, 0.728 to 0.892 ns); release sign-off run `r18_release` passes (30 checks, record 21 of 21, 24.67 mW, mutants 26 of 30 with the bench test `neighbours`); every own script passes but `own-antenna`, one `ce_ram0` gate at 205.7; not signed off; see `runs/r17.rst` |
 
 ## place-1: scan data pins in the functional modes
 
