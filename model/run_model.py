@@ -124,6 +124,14 @@ CASES = {
                                   taps=[(0, 1.0), (23.5, np.sqrt(1.19))], offset=0.0, sfo_ppm=0.0,
                                   first_frame_symbol=144, adc_rms=128.0,
                                   symbols=146, min_packets=2, seed=83),
+    # The guard 1/16 channel with the second path turned to 4.40 rad. The
+    # stream starts 45 symbols before the frame start, where the timing search
+    # ends at the second path. QPSK 1/2, because the model's own receiver
+    # stays at the second path here and decodes no 16QAM 7/8 packet.
+    "window_echo_turned": dict(guard="1/16", modulation="QPSK", rate="1/2", snr_db=60.0,
+                               taps=[(0, 1.0), (23.5, np.sqrt(1.19) * np.exp(4.40j))], offset=0.0, sfo_ppm=0.0,
+                               first_frame_symbol=159, adc_rms=128.0,
+                               symbols=134, min_packets=2, seed=85),
     # One clean path into the third frame, long enough for the packets of a
     # restart at its start, for a layer that turns unsupported for the second
     # frame while the decoders run
