@@ -102,7 +102,7 @@
       "+test=frame_two",
       "+test=reset_pin,unsupported,frame_at_reset,layer_unsupported",
       "+test=reset_core,reset_sample,window_guard,acquire_settle",
-      "+test=meet,bist,bist_stop,window_echo_quarter,window_echo_sixteenth"
+      "+test=meet,bist,bist_stop,window_echo_quarter,window_echo_sixteenth,window_echo_turned"
     ]
   },
   "spec": "doc/spec.rst",

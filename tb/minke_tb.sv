@@ -2363,6 +2363,13 @@ module minke_tb;
     handed_test = 0;
   end
 
+  // window_echo_turned
+  initial forever begin
+    wait (handed_test == 19);
+    run_window_echo("window_echo_turned");
+    handed_test = 0;
+  end
+
   // layer_unsupported
   initial forever begin
     wait (handed_test == 17);
@@ -2423,7 +2430,7 @@ module minke_tb;
         end
         // These play cases of their own and leave the short case loaded.
         "window_guard", "acquire_settle", "window_echo_quarter", "window_echo_sixteenth",
-        "layer_unsupported": begin
+        "window_echo_turned", "layer_unsupported": begin
           if (i > 0 && case_name != "short")
             fail($sformatf("looped-case test %s cannot follow a data test", phases[i]));
           case_name = "short";
@@ -2433,6 +2440,7 @@ module minke_tb;
             "acquire_settle": own_case_symbols += 240;
             "window_echo_quarter": own_case_symbols += 190;
             "window_echo_sixteenth": own_case_symbols += 170;
+            "window_echo_turned": own_case_symbols += 160;
             default: own_case_symbols += 420;
           endcase
         end
@@ -2499,6 +2507,7 @@ module minke_tb;
         "unsupported": hand_off(14);
         "window_echo_quarter": hand_off(15);
         "window_echo_sixteenth": hand_off(16);
+        "window_echo_turned": hand_off(19);
         "layer_unsupported": hand_off(17);
         "neighbours": hand_off(18);
         "window_guard": hand_off(1);
