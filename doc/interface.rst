@@ -239,15 +239,17 @@ bit  name              meaning
                        is set.
 2    ``FRAME_LOCK``    Set by the first TMCC synchronization word, at the symbol of frame
                        position 16. Cleared after two missed synchronization words in a row.
-3    ``TMCC_VALID``    Set at frame position 36 of a locked frame when the layer-A codes (B28
-                       to B36, taken without the parity check) give a modulation code of 0 to
-                       3 and a coding-rate code of 0 to 4. Every interleave code is taken.
-                       Cleared with ``FRAME_LOCK``.
+3    ``TMCC_VALID``    Judged at frame position 36 of every locked frame: set when the
+                       layer-A codes (B28 to B36, taken without the parity check) give a
+                       modulation code of 0 to 3 and a coding-rate code of 0 to 4, and
+                       cleared when they do not. Every interleave code is taken. Cleared with
+                       ``FRAME_LOCK``.
 4    ``UNSUPPORTED``   ``LAYER_ACTIVE`` with ``VALID`` has a modulation other than QPSK or
                        16QAM, or an ``INTERLEAVE`` code of 4 to 7. A frame that takes this
                        layer is not demodulated and gives no packets.
 5    ``DECODING``      The decoders run. Set at the frame start at which they start, cleared
-                       at a frame start without ``FRAME_LOCK`` or with an unsupported layer.
+                       at a frame start without ``FRAME_LOCK``, without a valid layer or with
+                       an unsupported layer.
 6    ``TS_LOCK``       The last packet passed to the TS port had ``ts_err`` low. Cleared by a
                        packet with ``ts_err`` and by a core reset.
 7    ``BURST_ACTIVE``  A burst runs (see Operation).
@@ -322,12 +324,12 @@ bytes of the first decoded frame fill the byte deinterleaver, so the first packe
 TS port is the one whose sync byte is byte 2,447 of that frame (bytes counted
 from 0 at the frame's first byte, with sync bytes at 203, 407 and so on). The
 same holds for the first frame decoded after ``DECODING`` has fallen and is set
-again without a reset. A frame with an unsupported layer stops the decoders at
-its start, so the last symbols of the frame before it, which the time
+again without a reset. A frame without a valid layer or with an unsupported
+layer stops the decoders at its start, so the last symbols of the frame before it, which the time
 deinterleaver still holds, give no packets.
 For any ``INTERLEAVE``, I = 0 included, the time deinterleaver still holds cells
-from before acquisition for up to ``95 x I + 20`` symbols, and the packets decoded from
-them are not valid.
+from before acquisition, or from before ``DECODING`` fell, for up to
+``95 x I + 20`` symbols, and the packets decoded from them are not valid.
 
 A frame is demodulated and decoded whole with one layer, which the core takes
 from ``LAYER_ACTIVE`` as it starts to demodulate the frame's first symbol
@@ -355,8 +357,8 @@ the next guard interval. Tracking keeps it there at every guard, because a
 move of one sample either way costs more of the window metric than the bias
 towards the early window gives (specification, Window placement). The metric
 scatters from symbol to symbol, so the window ends one sample early in some
-symbols (about a fifth of them at guards 1/32 and 1/16, and up to half at
-1/4), and two samples early now and then. It
+symbols, at times for tens of symbols in a row, and two samples early now and
+then. It
 follows a sampling clock offset one sample at a time. The testbench shows timing tracking
 following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
 ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no
