@@ -17,58 +17,32 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${clock_min_layer}-${clock_max_layer}
 
 # Macro inputs that need a diode at the pin
-# The router's antenna check, like the kit's deck, credits the driver's
-# diffusion to the whole net, whatever metal joins it. The kit's deck with
-# credit only for a diode joined below the layer being judged
-# (make own-antenna) found one gate at risk on route-6, behind A_ADDR[7] of
-# ce_ram0. The router had laid 180 um of Metal3 from the pin to a Metal4 drop
-# towards the driver, so the gate saw a cumulative ratio of 244 against 200
-# before Metal4 joined the driver.
-# On flow run r13 the same deck found gates over 200 inside ce_ram1 (up to
-# 253), cs_ram1 (216.7) and tdi's third macro (213.7), each 40 to 55 um
-# inside the macro and within 5 um in x of two groups of address pins: the
-# bits 2 to 5 and the bits 6 and 7 of the single-port macros, and the bits
-# 4 and 5 of the two-port one. The deck's report names the gate, not the
-# pin, and on route-7 a diode at the nearest pin (A_BIST_ADDR[6] of
-# ce_ram0) left the marker while one at A_ADDR[7] cleared it, so each group
-# gets a diode at every functional and BIST address pin. The first route
-# of r14 with them moved net13376 and left cs_ram1's A_ADDR[8] at a
-# Metal4 ratio of 264 by the router's own check, so the bit 8 of the
-# two-port macro has its diodes too, and the stage stops on any net that the
-# router's check finds over the ratio.
-# On r15 the deck found one more gate in ce_ram1, at a cumulative ratio of
-# 204.5, 5 to 8 um inside the macro between the pins A_BM[0] and A_DIN[1],
-# so both pins and their BIST twins get a diode too.
-# On r17 the deck found two gates of ce_ram0 at 205.7 and 204.5, 35 and
-# 27 um inside the macro, beside the pins of the address bits 6 and 7 and
-# beside the enables and the address bits 0 and 1. Each pin within 3.5 um
-# in x of a marker gets a diode. It also found the input of place13172, a
-# buffer that a TopMetal1 route joins to its driver, at 200.6.
+# Every address input of every macro gets a diode, functional and BIST, on
+# each port. Each address bit drives a 0.2 um2 gate in the macro's
+# predecoder, 26 to 46 um inside the pin edge, over macro metal that the LEF
+# gives only as partial metal area. The router's antenna check leaves that
+# metal out, which hides up to 80 of the kit's cumulative ratio of 200. The
+# predecoder stacks the gates of several bits in one column, so the pin
+# nearest a marked gate is often not the one that drives it.
+# The first data bit of ce_ram1, its mask neighbour and their BIST twins
+# keep the diodes that cleared a gate near that pin edge. The buffer
+# place13172 gets one because a TopMetal1 route joins its input to the
+# driver.
 set diode_pins {
-  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[7]
-  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[6]
-  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[6]
-  u_core.u_chan_est.ce_ram0.u_macro A_BIST_ADDR[7]
-  u_core.u_chan_est.ce_ram0.u_macro A_MEN
-  u_core.u_chan_est.ce_ram0.u_macro A_BIST_MEN
-  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[0]
-  u_core.u_chan_est.ce_ram0.u_macro A_ADDR[1]
-  u_core.u_chan_est.ce_ram0.u_macro A_BIST_EN
-  u_core.u_chan_est.ce_ram0.u_macro A_WEN
   place13172 A
   u_core.u_chan_est.ce_ram1.u_macro A_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BIST_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BM[0]
   u_core.u_chan_est.ce_ram1.u_macro A_BIST_BM[0]
 }
-foreach {macro bits ports} {
-  u_core.u_chan_est.ce_ram1.u_macro {2 3 4 5 6 7} {A}
-  u_core.u_chan_est.cs_ram1.u_macro {4 5 8} {A B}
-  u_core.u_tdi.g_macro\\[2\\].u_ram.u_macro {2 3 4 5 6 7} {A}
-} {
-  foreach port $ports {
-    foreach bit $bits {
-      lappend diode_pins $macro ${port}_ADDR\[$bit\] $macro ${port}_BIST_ADDR\[$bit\]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [regexp {^[AB]_(BIST_)?ADDR\[} $pin_name]} {
+      lappend diode_pins [$inst getName] $pin_name
     }
   }
 }
