@@ -184,4 +184,7 @@ set branch_repeater_spacing 500.0
 set macro_tap_distance_cost 0.0002
 set gate_head_buffer    sg13g2_buf_8
 set gate_balance_tolerance 0.15
-set macro_delay_cells   {0.57 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.22 sg13g2_dlygate4sd1_1 0.11 sg13g2_buf_2}
+# Delay that each cell adds in front of a macro clock branch, largest first
+# On flow run r17 sg13g2_dlygate4sd1_1 added 0.33 ns there and
+# sg13g2_buf_1 0.22 ns, so the 0.3 ns step of sg13g2_dlygate4sd2_1 is left out.
+set macro_delay_cells   {0.57 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_1 0.11 sg13g2_buf_2}

@@ -25,11 +25,8 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${cl
 # predecoder stacks the gates of several bits in one column, so the pin
 # nearest a marked gate is often not the one that drives it.
 # The first data bit of ce_ram1, its mask neighbour and their BIST twins
-# keep the diodes that cleared a gate near that pin edge. The buffer
-# place13172 gets one because a TopMetal1 route joins its input to the
-# driver.
+# keep the diodes that cleared a gate near that pin edge.
 set diode_pins {
-  place13172 A
   u_core.u_chan_est.ce_ram1.u_macro A_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BIST_DIN[1]
   u_core.u_chan_est.ce_ram1.u_macro A_BM[0]
@@ -47,39 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bring the Viterbi macro's clock back inside R8
-# The electrical ECO delays a macro clock that leads its pin-edge registers
-# by more than 0.9 ns. On r17 it put a sg13g2_dlygate4sd1_1 ahead of the
-# branch of vit_ram, which was 1.023 ns ahead, and left it 0.694 ns ahead
-# by the own clock-skew check, under R8's 0.7 ns. With sg13g2_buf_1 in
-# that place the check reads 0.807 ns on a copy of r17.
-set trim_macro u_core.u_viterbi.vit_ram.u_macro
-set trim_branch ""
-foreach iterm [[[[$block findInst $trim_macro] findITerm A_CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set trim_branch [$iterm getInst]
-  }
-}
-set trim_cell ""
-if {$trim_branch ne ""} {
-  foreach iterm [[[$trim_branch findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set trim_cell [$iterm getInst]
-    }
-  }
-}
-if {$trim_cell eq "" || [[$trim_cell getMaster] getName] ne "sg13g2_dlygate4sd1_1"} {
-  error "eco_antenna: no sg13g2_dlygate4sd1_1 ahead of the clock branch of $trim_macro"
-}
-
 # Record where every cell stands
 foreach inst [$block getInsts] {
   set location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
-$trim_cell swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
-puts "eco_antenna: [$trim_cell getName] ahead of [$trim_branch getName] for $trim_macro is now sg13g2_buf_1"
 
 # Place a diode just outside the macro edge that holds the pin
 set diode_master [[ord::get_db] findMaster $antenna_cell]
