@@ -24,8 +24,10 @@ module front_end (
 );
 
   localparam int SumBits = 20;
-  localparam logic signed [2:0] VoteLimit = 3'sd3;
+  localparam logic signed [3:0] LateVotes = 4'sd4;
+  localparam logic signed [3:0] EarlyVotes = 4'sd3;
   localparam logic [2:0] CoarseMoves = 3'd5;
+  localparam logic [1:0] CoarseLosses = 2'd3;
 
   typedef enum logic [2:0] {
     Idle,
@@ -154,8 +156,8 @@ module front_end (
   logic [9:0]                search_end;
   logic                      late_wins;
   logic                      early_wins;
-  logic signed [2:0]         vote;
-  logic signed [2:0]         vote_next;
+  logic signed [3:0]         vote;
+  logic signed [3:0]         vote_next;
   logic [1:0]                slip_pending;
   logic [1:0]                slip_applied;
   logic [2:0]                quiet_count;
@@ -170,6 +172,8 @@ module front_end (
   logic                      long_guard;
   logic                      coarse;
   logic [2:0]                coarse_moves;
+  logic [1:0]                coarse_losses;
+  logic                      pair_correlated;
   logic                      level_first;
   logic                      level_second;
   logic [9:0]                spacing;
@@ -195,8 +199,10 @@ module front_end (
   // Set the window spacing
   // The early and late windows sit spacing samples either side of the center
   // window. The spacing halves from half a block after the search down to one.
-  // From guard 1/16 up, a coarse step of a whole block comes first and moves
-  // the window early only, and each step sums the metrics of two symbols.
+  // From guard 1/16 up, a coarse step of a whole block comes first, and each
+  // step sums the metrics of two symbols. There the acquisition moves the
+  // window early only, since a window that ends early stays inside the guard
+  // while a late one takes in the next symbol, and tracking takes it late.
   assign spacing = 10'd1 << spacing_log;
   assign fine = (spacing_log == 3'd0);
   assign long_guard = (guard != 2'd0);
@@ -487,11 +493,13 @@ module front_end (
   // the next symbol. The window energy grows with G, so the shifts do too,
   // which keeps the offset at 3/8 of the metric step of one sample at every
   // guard. The offset is registered a step ahead of its use. The acquisition
-  // steps from guard 1/16 up take half a step for each sample of spacing, so
-  // that a plateau between two paths leads back to the first.
+  // steps from guard 1/16 up take 3/8 of a step for each sample of spacing,
+  // so that a plateau between two paths leads back to the first, and a
+  // second path at the end of the guard does not draw the window past it.
   assign bias_source = (step == 4'd7) ? early_energy : late_energy;
-  assign bias_shift = 4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) + 4'd1 : 4'd0);
-  assign bias_shifted = (bias_source >>> bias_shift) + (fine ? bias_source >>> (bias_shift + 4'd1) : sum_t'(0));
+  assign bias_shift = 4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) : 4'd0);
+  assign bias_shifted = (bias_source >>> bias_shift)
+                        + ((fine || long_guard) ? bias_source >>> (bias_shift + 4'd1) : sum_t'(0));
   assign bias_offset = (step == 4'd7) ? ~bias_shifted : bias_shifted;
   assign bias_sum = bias_source + bias_offset + sum_t'(step == 4'd7);
 
@@ -526,13 +534,13 @@ module front_end (
 
   always_comb begin
     if (late_wins) begin
-      vote_next = vote + 3'sd1;
+      vote_next = vote + 4'sd1;
     end else if (early_wins) begin
-      vote_next = vote - 3'sd1;
-    end else if (vote > 3'sd0) begin
-      vote_next = vote - 3'sd1;
-    end else if (vote < 3'sd0) begin
-      vote_next = vote + 3'sd1;
+      vote_next = vote - 4'sd1;
+    end else if (vote > 4'sd0) begin
+      vote_next = vote - 4'sd1;
+    end else if (vote < 4'sd0) begin
+      vote_next = vote + 4'sd1;
     end else begin
       vote_next = vote;
     end
@@ -595,6 +603,8 @@ module front_end (
       slip_distance <= 10'd1;
       spacing_log <= '0;
       coarse_moves <= '0;
+      coarse_losses <= '0;
+      pair_correlated <= 1'b0;
       level_first <= 1'b0;
       quiet_count <= '0;
       timing_lock <= 1'b0;
@@ -666,6 +676,7 @@ module front_end (
                 window_full <= 1'b0;
                 spacing_log <= 3'(guard) + 3'd1 + 3'(long_guard);
                 coarse_moves <= CoarseMoves;
+                coarse_losses <= '0;
                 level_first <= long_guard;
               end
             end
@@ -684,25 +695,43 @@ module front_end (
             window_full <= 1'b0;
             slip_distance <= spacing;
             loss_count <= window_correlated ? 2'd0 : loss_count + 2'd1;
+            pair_correlated <= window_correlated;
+            // Step the acquisition or take a tracking vote
+            // Near a second path of about the first's power the metric sums
+            // scatter about a small lead, so the coarse steps end only after
+            // three losses in a row. A coarse move that leaves both symbols
+            // of the pair without the correlation has passed the first path,
+            // and goes back.
             if (level_first) begin
               level_first <= 1'b0;
+            end else if (coarse && coarse_moves != CoarseMoves && !window_correlated && !pair_correlated) begin
+              slip_pending <= 2'd1;
+              spacing_log <= spacing_log - 3'd1;
+              level_first <= 1'b1;
             end else if (coarse && early_metric > center_metric && coarse_moves != 3'd0) begin
               slip_pending <= 2'd3;
               coarse_moves <= coarse_moves - 3'd1;
+              coarse_losses <= '0;
+              level_first <= 1'b1;
+            end else if (coarse && coarse_moves != 3'd0 && coarse_losses != CoarseLosses - 2'd1) begin
+              coarse_losses <= coarse_losses + 2'd1;
               level_first <= 1'b1;
             end else if (!fine) begin
               spacing_log <= spacing_log - 3'd1;
               level_first <= long_guard && (spacing_log != 3'd1);
-              if (!coarse && late_wins) begin
+              if (!coarse && !long_guard && late_wins) begin
                 slip_pending <= 2'd1;
               end else if (!coarse && early_wins) begin
                 slip_pending <= 2'd3;
               end
             end else begin
+              // A move late takes one net vote more than a move early, since
+              // the scatter of single symbols' votes would otherwise walk the
+              // window into the next symbol near a second path's power limit.
               vote <= vote_next;
-              if (vote_next == VoteLimit || vote_next == -VoteLimit) begin
+              if (vote_next == LateVotes || vote_next == -EarlyVotes) begin
                 vote <= '0;
-                slip_pending <= (vote_next > 3'sd0) ? 2'd1 : 2'd3;
+                slip_pending <= (vote_next > 4'sd0) ? 2'd1 : 2'd3;
                 quiet_count <= '0;
               end else if (!window_correlated) begin
                 quiet_count <= '0;
