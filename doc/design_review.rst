@@ -11,8 +11,9 @@ requirements and the specification added the rows C6 and C7. The plan of
 release 1.1, which lowers the peak power from 41.47 mW to 35.0 mW at the
 same function, clock and outline, was read against the records of release
 1.0 and added the rows P1 to P5. Cases at the ports of release 1.1 that break
-the interface specification added the rows F1 to F7, and cases at the ports of
-the RTL with those repairs added F8 and F9.
+the interface specification added the rows F1 to F7, cases at the ports of
+the RTL with those repairs added F8 and F9, and cases at the ports of the RTL
+with F8 added F10.
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +361,11 @@ the RTL with those repairs added F8 and F9.
        window back by about a sample in eight symbols, so it ended up to 64
        samples late for over a hundred symbols and packets were lost.
      - high
-     - From guard 1/16 up a coarse step of G/4 moves the window early while
+     - From guard 1/16 up a coarse step of G/4 moves the window early when
        an early window wins, and each acquisition step sums two symbols with
-       twice the tracking bias for each sample of spacing. Outside the search
-       the center window needs 3/8 of its energy, which a window at the first
-       path keeps (specification, Window placement).
+       the tracking bias for each sample of spacing (row F10). Outside the
+       search the center window needs 3/8 of its energy, which a window at
+       the first path keeps (specification, Window placement).
      - bench tests ``window_echo_quarter`` and ``window_echo_sixteenth``
        (window end at every symbol from ``TIMING_LOCK`` on, and every packet)
    * - F9
@@ -377,3 +378,21 @@ the RTL with those repairs added F8 and F9.
        layer at a frame start, and then starts only at a frame's first cell,
        since the time deinterleaver still holds cells of the frame before.
      - bench test ``layer_unsupported``
+   * - F10
+     - A second path of 1.19 times the first's power at 23.5 samples, guard
+       1/16, at a phase of 4.40 rad. Between two paths of about equal power
+       the early window leads the coarse comparison only by its offset, so
+       one lost comparison ended the coarse steps with the window still past
+       the first path, and the window ended 9 to 18 samples late at
+       ``TIMING_LOCK``. A second path at the end of the guard with more than
+       the first's power drew the window past the first path, and tracking's
+       single votes walked it up to 5 samples late near the 5/3 limit.
+     - high
+     - A lost coarse comparison is taken again on each of the next two
+       symbols alone, and a coarse move that leaves two symbols without the
+       correlation is taken back. Every acquisition step takes 3/8 of a step
+       for each sample of spacing, the halving steps from guard 1/16 up move
+       the window early only, and tracking moves it after four net votes
+       instead of three (specification, Window placement).
+     - bench test ``window_echo_turned``; front-end window runs
+       (``runs/window-runs.rst``)

@@ -356,9 +356,9 @@ it ends with the symbol's last sample, at the end of the symbol and not inside
 the next guard interval. Tracking keeps it there at every guard, because a
 move of one sample either way costs more of the window metric than the bias
 towards the early window gives (specification, Window placement). The metric
-scatters from symbol to symbol, so the window ends one sample early in some
-symbols, at times for tens of symbols in a row, and two samples early now and
-then. It
+scatters from symbol to symbol, so the window ends one sample early in many
+symbols, at times for tens of symbols in a row, and two or three samples early
+now and then. It
 follows a sampling clock offset one sample at a time. The testbench shows timing tracking
 following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
 ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no

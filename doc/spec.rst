@@ -203,7 +203,7 @@ Window placement
   takes the block end with the largest metric. It then halves the spacing of
   the early and late windows from G/8 down to one sample and moves the window
   toward the winner at each step, and then tracks. Tracking moves the window
-  by one sample after three net votes of the early and late windows.
+  by one sample after four net votes of the early and late windows.
   ``timing_lock`` is the level behind ``STATUS.TIMING_LOCK``. The FFT
   transforms every window as it is read, and ``chan_est`` takes
   ``fe_sym_end``, ``fe_slip`` and ``timing_lock`` to follow the window's
@@ -213,10 +213,18 @@ Window placement
   With a second path of about the first's power, the metric is nearly flat
   from the first path to the second, so the largest block can lie up to G
   samples late. The coarse step compares the window with an early window G/4
-  before it and moves it early by G/4 while the early window wins, at most
-  five times. It never moves the window late. Each coarse and halving step at
-  these guards sums the metrics of two symbols, because a single symbol's
-  metrics scatter too much for steps of a few samples. At guard 1/32 the
+  before it and moves it early by G/4 when the early window wins, at most
+  five times. Near a second path of the first's power the early window's
+  lead is small against the scatter of the sums, so a lost comparison is
+  taken again on each of the next two symbols alone, and the coarse steps
+  end when the early window loses all three. A move after which two symbols
+  in a row lack the guard correlation has passed the first path, and is
+  taken back. The halving steps at these guards
+  move the window early only, because a window that ends early stays inside
+  the guard and tracking takes it late, while a late one takes in the next
+  symbol. Each coarse and halving step at these guards sums the metrics of
+  two symbols, because a single symbol's metrics scatter too much for steps
+  of a few samples. At guard 1/32 the
   steps take one symbol each and there is no coarse step, since the search
   blocks of 4 samples and the halving already span the guard.
 
@@ -256,17 +264,21 @@ Window placement
   stays at the first path while 2(P2 - P1) is below 3(P1 + P2)/4, that is
   while P2 is below 11/5 P1. A fixed fraction of the energy would not hold
   this rule, because the window energy grows with G while the step of one
-  sample does not. The metrics of single symbols scatter about these means,
-  and the margin over the 5/3 of the interface specification keeps that
-  scatter from walking the window late. On one path the scatter makes the window end one sample early in some
-  symbols, and two now and then.
+  sample does not. The metrics of single symbols scatter about these means.
+  The margin over the 5/3 of the interface specification, and the four net
+  votes that a move takes, keep that scatter from walking the window late. On
+  one path the scatter makes the window end one sample early in many symbols,
+  at times for tens of symbols in a row, and two or three now and then.
 
-  The coarse and halving steps from guard 1/16 up take an offset of 1/(2G)
-  of the window energy for each sample of spacing, half a step. Between the
-  two paths the early window then leads by (3 P1 - P2) for each sample of
-  spacing, so acquisition ends at the first path while P2 is below 3 P1. On
-  one path the early window still trails the center by half the metric step
-  of each sample.
+  The coarse and halving steps from guard 1/16 up take the tracking offset,
+  3/8 of a step, for each sample of spacing. Between the two paths the early
+  window then leads by (11 P1 - 5 P2)/4 for each sample of spacing, so in the
+  mean acquisition leaves the second path while P2 is below 11/5 P1. Before
+  the first path, with a second path near the end of the guard, the early
+  window loses 2 P1 of each sample and gains 3(P1 + P2)/4, so it trails while
+  P2 is below 5/3 P1 and the window does not pass the first path. On one
+  path the early window trails the center by 5/8 of the metric step of each
+  sample.
 
 FFT output
   ``fft_out_valid``, ``fft_out_bin[8:0]``, ``fft_out_re[15:0]``,

@@ -24,8 +24,7 @@ module front_end (
 );
 
   localparam int SumBits = 20;
-  localparam logic signed [3:0] LateVotes = 4'sd4;
-  localparam logic signed [3:0] EarlyVotes = 4'sd3;
+  localparam logic signed [3:0] VoteLimit = 4'sd4;
   localparam logic [2:0] CoarseMoves = 3'd5;
   localparam logic [1:0] CoarseLosses = 2'd3;
 
@@ -174,6 +173,7 @@ module front_end (
   logic [2:0]                coarse_moves;
   logic [1:0]                coarse_losses;
   logic                      pair_correlated;
+  logic                      single_step;
   logic                      level_first;
   logic                      level_second;
   logic [9:0]                spacing;
@@ -207,7 +207,7 @@ module front_end (
   assign fine = (spacing_log == 3'd0);
   assign long_guard = (guard != 2'd0);
   assign coarse = long_guard && (spacing_log == 3'(guard) + 3'd2);
-  assign level_second = long_guard && !fine && !searching && !level_first;
+  assign level_second = long_guard && !fine && !searching && !level_first && !single_step;
 
   // Place the current sample in the correlation windows
   // The symbol ends at last_position, so the last guard_length samples of the
@@ -605,6 +605,7 @@ module front_end (
       coarse_moves <= '0;
       coarse_losses <= '0;
       pair_correlated <= 1'b0;
+      single_step <= 1'b0;
       level_first <= 1'b0;
       quiet_count <= '0;
       timing_lock <= 1'b0;
@@ -677,6 +678,7 @@ module front_end (
                 spacing_log <= 3'(guard) + 3'd1 + 3'(long_guard);
                 coarse_moves <= CoarseMoves;
                 coarse_losses <= '0;
+                single_step <= 1'b0;
                 level_first <= long_guard;
               end
             end
@@ -698,25 +700,29 @@ module front_end (
             pair_correlated <= window_correlated;
             // Step the acquisition or take a tracking vote
             // Near a second path of about the first's power the metric sums
-            // scatter about a small lead, so the coarse steps end only after
-            // three losses in a row. A coarse move that leaves both symbols
-            // of the pair without the correlation has passed the first path,
-            // and goes back.
+            // scatter about a small lead, so a lost coarse comparison is taken
+            // again on each of the next two symbols alone, and the coarse
+            // steps end when all three lose. A coarse move that leaves two
+            // symbols in a row without the correlation has passed the first
+            // path, and goes back.
             if (level_first) begin
               level_first <= 1'b0;
             end else if (coarse && coarse_moves != CoarseMoves && !window_correlated && !pair_correlated) begin
               slip_pending <= 2'd1;
               spacing_log <= spacing_log - 3'd1;
+              single_step <= 1'b0;
               level_first <= 1'b1;
             end else if (coarse && early_metric > center_metric && coarse_moves != 3'd0) begin
               slip_pending <= 2'd3;
               coarse_moves <= coarse_moves - 3'd1;
               coarse_losses <= '0;
+              single_step <= 1'b0;
               level_first <= 1'b1;
             end else if (coarse && coarse_moves != 3'd0 && coarse_losses != CoarseLosses - 2'd1) begin
               coarse_losses <= coarse_losses + 2'd1;
-              level_first <= 1'b1;
+              single_step <= 1'b1;
             end else if (!fine) begin
+              single_step <= 1'b0;
               spacing_log <= spacing_log - 3'd1;
               level_first <= long_guard && (spacing_log != 3'd1);
               if (!coarse && !long_guard && late_wins) begin
@@ -725,11 +731,8 @@ module front_end (
                 slip_pending <= 2'd3;
               end
             end else begin
-              // A move late takes one net vote more than a move early, since
-              // the scatter of single symbols' votes would otherwise walk the
-              // window into the next symbol near a second path's power limit.
               vote <= vote_next;
-              if (vote_next == LateVotes || vote_next == -EarlyVotes) begin
+              if (vote_next == VoteLimit || vote_next == -VoteLimit) begin
                 vote <= '0;
                 slip_pending <= (vote_next > 4'sd0) ? 2'd1 : 2'd3;
                 quiet_count <= '0;

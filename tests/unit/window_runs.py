@@ -90,9 +90,12 @@ def main():
     cases = os.path.join(args.build, "cases")
     os.makedirs(cases, exist_ok=True)
 
-    # Name the cases: the three of the window repair, one path at each guard, then random ones
+    # Name the cases: the three of the window repair, the guard 1/16 channel at the phase that
+    # stopped the coarse steps early, a second path of 1.6 at guard 1/4 over 400 symbols, one
+    # path at each guard, then random ones
     plan = [("echo_eighth", "1/8", 0.87, 26.2, 0.0), ("echo_quarter", "1/4", 0.98, 70.7, 5.0),
-            ("echo_sixteenth", "1/16", 1.19, 23.5, 0.0)]
+            ("echo_sixteenth", "1/16", 1.19, 23.5, 0.0), ("echo_turned", "1/16", 1.19, 23.5, 4.40),
+            ("echo_far_quarter", "1/4", 1.6, 100.2, 0.0, 400)]
     plan += [(f"one_path_{name.replace('/', '_')}", name, 0.0, 0.0, 0.0) for name in GUARDS]
     draw = random.Random(args.seed)
     for number in range(args.runs):
@@ -103,11 +106,11 @@ def main():
 
     # Run each case and judge it
     def run(entry):
-        name, guard, ratio, delay, phase = entry
+        name, guard, ratio, delay, phase = entry[:5]
         samples = os.path.join(cases, f"{name}.hex")
-        write_case(samples, guard, ratio, delay, phase, args.symbols)
+        write_case(samples, guard, ratio, delay, phase, entry[5] if len(entry) > 5 else args.symbols)
         result = subprocess.run([bench, f"+samples={samples}", f"+guard={GUARDS[guard]}"],
-                                capture_output=True, text=True, timeout=600)
+                                capture_output=True, text=True, timeout=1800)
         passed, text = judge(result.stdout, guard)
         os.remove(samples)
         return name, guard, ratio, delay, passed, text
