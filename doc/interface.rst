@@ -358,7 +358,9 @@ move of one sample either way costs more of the window metric than the bias
 towards the early window gives (specification, Window placement). The metric
 scatters from symbol to symbol, so the window ends one sample early in many
 symbols, at times for tens of symbols in a row, and two or three samples early
-now and then. It
+now and then. From guard 1/16 up, acquisition can also leave it up to G/4
+samples early, and tracking then takes it to the symbol end by about one
+sample in ten symbols. It
 follows a sampling clock offset one sample at a time. The testbench shows timing tracking
 following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
 ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no

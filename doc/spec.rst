@@ -278,7 +278,8 @@ Window placement
   window loses 2 P1 of each sample and gains 3(P1 + P2)/4, so it trails while
   P2 is below 5/3 P1 and the window does not pass the first path. On one
   path the early window trails the center by 5/8 of the metric step of each
-  sample.
+  sample, yet a single-symbol comparison is won now and then, and the window
+  then starts tracking up to G/4 early.
 
 FFT output
   ``fft_out_valid``, ``fft_out_bin[8:0]``, ``fft_out_re[15:0]``,

@@ -6,43 +6,68 @@ reference model through the front end alone, one sample every 40 ``clk``
 cycles, and reads where each window ends. A case passes when, from
 ``TIMING_LOCK`` on, every window ends at most 2 samples after and at most G
 samples before the first path's last sample (interface specification,
-Operation). The cases are the three second-path channels of the bench tests
+Operation).
+
+The named cases are the three second-path channels of the bench tests
 ``window_echo_quarter`` and ``window_echo_sixteenth`` and of the filed guard
-1/8 case, one path at each guard, and 60 random channels (seed 100): a guard
-of 1/32 to 1/4, a second path of 0.05 to 1.55 times the first's power at a
-delay inside the guard, every fifth one a single path, 110 symbols each, no
-noise.
+1/8 case, the guard 1/16 channel of ``window_echo_turned`` (1.19 at 23.5
+samples, 4.40 rad), a second path of 1.6 times the first's power at 100.2
+samples at guard 1/4 over 400 symbols, and one path at each guard. The random
+channels have a guard of 1/32 to 1/4, a second path at a delay inside the
+guard, every fifth one a single path, 110 symbols each and no noise. With
+``--vary-data`` each random channel also draws its layer (QPSK or 16QAM, rate
+1/2 to 7/8) and its stream start, so that the data differ from case to case.
 
 Results
 -------
 
-================================  ===============  ================================================
-RTL                               cases passing    misses
-================================  ===============  ================================================
-``0436987`` (before row F8)       58 of 67         ``echo_quarter`` (+29 to +40), and eight random
-                                                   channels at 1.07 to 1.42, up to +94 at 1/4
-``e23bc16`` (row F8)              66 of 67         ``random_127``: guard 1/4, 1.45 at 5.9 samples,
-                                                   +5
-================================  ===============  ================================================
+Each row is one command on the RTL named. The runs of f6bab7f are the same
+commands with ``--rtl`` at a copy of the RTL whose ``front_end.sv`` is that
+commit's.
+
+================================  ======================================  ===========  ==============================================
+RTL                               command                                 cases        misses
+================================  ======================================  ===========  ==============================================
+``0436987`` (before row F8)       ``make window-runs`` of its day         58 of 67     ``echo_quarter`` (+29 to +40), eight random
+                                                                                       channels at 1.07 to 1.42, up to +94 at 1/4
+``e23bc16`` (row F8)              ``make window-runs`` of its day         66 of 67     ``random_127``: guard 1/4, 1.45 at 5.9
+                                                                                       samples, +5
+``f6bab7f`` (rows F1 to F9)       ``make window-runs``                    67 of 69     ``random_127`` (+5), ``echo_far_quarter``
+                                                                                       (+6)
+``12e5c6a`` (row F10)             ``make window-runs``                    69 of 69
+``f6bab7f``                       ``--runs 120 --seed 200``               128 of 129   ``echo_far_quarter`` (+6)
+``12e5c6a``                       ``--runs 120 --seed 200``               129 of 129
+``f6bab7f``                       ``--runs 200 --seed 23 --symbols 130    190 of 209   ``echo_far_quarter`` and 18 random channels
+                                  --ratio-low 0.8 --ratio-high 1.66                    of 0.92 to 1.64: 14 up to +3 to +7, two at
+                                  --vary-data``                                        +9 to +19, one without ``TIMING_LOCK``
+``12e5c6a``                       the same                                208 of 209   ``random_57``: guard 1/16, 1.57 at 30.6
+                                                                                       samples, no ``TIMING_LOCK`` in 130 symbols
+================================  ======================================  ===========  ==============================================
 
 The first row is the run that shows the check failing on the RTL that it was
-written against.
+written against. ``echo_turned`` passes on f6bab7f: with the data of these
+runs the coarse steps of that RTL reach the first path, and the bench case
+``window_echo_turned`` gives the stream on which they stop early.
 
 Noted and left
 --------------
 
-- ``random_127`` (guard 1/4, a second path of 1.45 at 5.9 samples) passes on
-  ``0436987`` and ends up to 5 samples late on ``e23bc16``. The plateau
-  between the paths is shorter than the coarse step, and its miss is listed
-  in ``signoff/pending``.
-- ``random_106`` (guard 1/8, 0.99 at 60.7 samples) passes, but ends 15 to 17
-  samples early. Early windows are allowed up to G, yet with the second path
-  near the end of the guard only about G minus its delay of them is free of
-  the second path's previous symbol. The acquisition offset of half a step
-  for each sample of spacing balances the first path's step alone when the
-  second path has about its power and lies past the window. Decoding of such
-  a channel was not run.
-- In 400-symbol runs of single channels made for the row F8 commit, a
-  second path of 1.6 times the first's power at 100.2 samples (guard 1/4)
-  walked the window up to 7 samples late, close to the 5/3 limit where the
-  offset no longer wins in the mean.
+- ``random_57`` of the varied run (guard 1/16, a second path of 1.57 times
+  the first's power at 30.6 of 32 samples) never sets ``TIMING_LOCK`` on
+  12e5c6a. A window at the first path then shows only a little over 3/8 of
+  its energy as correlation, so single symbols fall below the threshold and
+  the search starts again. Under 5/3 the rule holds only in the mean there.
+- On one path from guard 1/16 up, a single-symbol coarse comparison that the
+  early window wins by chance leaves the window G/4 early at
+  ``TIMING_LOCK``. In ``one_path_1_16`` of ``make window-runs`` on 12e5c6a
+  the window ends 8 samples early at ``TIMING_LOCK`` and reaches the symbol
+  end about 90 symbols later. That is inside the rule and inside the guard.
+- ``random_106`` (guard 1/8, 0.99 at 60.7 samples) ends 15 to 17 samples
+  early on f6bab7f and 1 early to 1 late on 12e5c6a. Early windows are
+  allowed up to G, yet with the second path near the end of the guard only
+  about G minus its delay of them is free of the second path's previous
+  symbol, so an early window there costs decoding margin. Decoding of such a
+  channel was not run.
+- These runs have no noise and no clock offset. The bench tests
+  ``sfo_plus``, ``sfo_minus``, ``tmcc_move`` and ``tmcc_notch`` cover the
+  clock offset at guard 1/32 only.

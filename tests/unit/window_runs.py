@@ -31,6 +31,10 @@ def parse():
     parser.add_argument("--seed", type=int, default=100)
     parser.add_argument("--symbols", type=int, default=110)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--ratio-low", type=float, default=0.05)
+    parser.add_argument("--ratio-high", type=float, default=1.55)
+    parser.add_argument("--vary-data", action="store_true",
+                        help="draw the layer and the stream start of each random channel")
     return parser.parse_args()
 
 
@@ -53,9 +57,10 @@ def build(args):
 
 
 # Write the samples of one channel: the first path, and a second of power ratio at delay
-def write_case(path, guard, ratio, delay, phase, symbols):
-    layer = transmitter.Layer("QPSK", "1/2", 0)
-    first = run_model.FIRST_FRAME_SYMBOL - tables.SYMBOLS_PER_FRAME
+def write_case(path, guard, ratio, delay, phase, symbols, layer=("QPSK", "1/2"),
+               first_frame_symbol=run_model.FIRST_FRAME_SYMBOL):
+    layer = transmitter.Layer(layer[0], layer[1], 0)
+    first = first_frame_symbol - tables.SYMBOLS_PER_FRAME
     sender = transmitter.Transmitter(layer, first, symbols)
     taps = [(0, 1.0)]
     if ratio > 0:
@@ -98,17 +103,24 @@ def main():
             ("echo_far_quarter", "1/4", 1.6, 100.2, 0.0, 400)]
     plan += [(f"one_path_{name.replace('/', '_')}", name, 0.0, 0.0, 0.0) for name in GUARDS]
     draw = random.Random(args.seed)
+    layers = [("QPSK", "1/2"), ("QPSK", "7/8"), ("16QAM", "1/2"), ("16QAM", "3/4"), ("16QAM", "7/8")]
     for number in range(args.runs):
         guard = draw.choice(list(GUARDS))
-        ratio = 0.0 if number % 5 == 0 else draw.uniform(0.05, 1.55)
+        ratio = 0.0 if number % 5 == 0 else draw.uniform(args.ratio_low, args.ratio_high)
         delay = draw.uniform(1.0, tables.GUARD_SAMPLES[guard] - 1.0)
-        plan.append((f"random_{args.seed + number}", guard, ratio, delay, draw.uniform(0, 6.28)))
+        entry = (f"random_{args.seed + number}", guard, ratio, delay, draw.uniform(0, 6.28))
+        if args.vary_data:
+            entry += (args.symbols, draw.choice(layers), draw.randint(100, 200))
+        plan.append(entry)
 
     # Run each case and judge it
     def run(entry):
         name, guard, ratio, delay, phase = entry[:5]
         samples = os.path.join(cases, f"{name}.hex")
-        write_case(samples, guard, ratio, delay, phase, entry[5] if len(entry) > 5 else args.symbols)
+        if len(entry) > 5:
+            write_case(samples, guard, ratio, delay, phase, *entry[5:])
+        else:
+            write_case(samples, guard, ratio, delay, phase, args.symbols)
         result = subprocess.run([bench, f"+samples={samples}", f"+guard={GUARDS[guard]}"],
                                 capture_output=True, text=True, timeout=1800)
         passed, text = judge(result.stdout, guard)
