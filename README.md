@@ -85,11 +85,16 @@ the gated pin-edge registers of a macro that is late. The other mends hold in mo
 `shift`, `capture` and `func` with the fast corner alone loaded, as sign-off
 times it. The last, `eco_antenna`, keeps signal wires on TopMetal2 5.2 um off the
 wide supply straps (the net is routed again under an obstruction) and puts
-diodes beside the listed macro input groups and cell inputs that the
-antenna check with diode credit per layer flags. It also turns the
-electrical ECO's trim delay cell ahead of the Viterbi macro's clock branch
-into a buffer, since that cell left the macro 0.694 ns ahead on `r17`,
-under R8. `make gds`
+a diode beside every functional and BIST address input of every macro and
+beside the listed data inputs of `ce_ram1`, since the antenna check with
+diode credit per layer flagged gates behind those pins. The macro LEF gives
+each pin's own metal only as partial area, which the router's antenna check
+leaves out. The electrical ECO takes `sg13g2_buf_1` for a macro clock branch
+that leads by 0.22 to 0.33 ns too much, since `sg13g2_dlygate4sd1_1` there
+left the Viterbi macro 0.694 ns ahead on `r17`, under R8. The stage of flow
+run `r18`, which swapped that cell and put a diode on one buffer input of
+`r17`'s route, is kept as `flow/eco/r18_eco_antenna.tcl`; it ran at
+commit e18f13a and is not part of the build. `make gds`
 streams the chip with the kit's seal ring and density fill, and `make views`
 writes the hand-off views into `build/minke/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners (each from an
