@@ -24,7 +24,7 @@ pictured in `runs/r13/route-r14.png`, and release 1.0's (`route-8`) in
 |---|---|
 | `doc/spec.rst` | units, memories, burst schedule, clocks, resets, modes, pads, floorplan and power grid |
 | `doc/interface.rst` | ports, SPI frame, register map, TS timing and reset behaviour |
-| `doc/design_review.rst` | review findings R1 to R9, C1 to C7, P1 to P5 and F1 to F9 with their fixes and tests |
+| `doc/design_review.rst` | review findings R1 to R9, C1 to C7, P1 to P5 and F1 to F10 with their fixes and tests |
 | `doc/integration.rst` | pins and pad order, clocks, port timing, reset sequence, SPI and TS timing, test modes, peak power and grid figures, fuse keep-out |
 | `runs/README.md` | the flow runs that decided something, with their figures |
 
@@ -132,7 +132,10 @@ of CI. `signoff/pending` lists what stays open.
 
 ## Targets and results
 
-Figures of the release 1.2 candidate come from flow run `r18` and its release sign-off
+The release 1.2 candidate is now the chip of flow run `r19` (RTL with the rows
+F1 to F10), on which no sign-off run has been made yet. Its flow figures are
+in `runs/r19.rst`. The column `r18` holds the earlier candidate with the rows
+F1 to F9. Its figures come from flow run `r18` and its release sign-off
 run `r18_release`, made with `make signoff SIGNOFF_ARGS=--release` at
 commit 08bb5ca (`runs/r17/r18_release.txt`), and from the own scripts run on
 `r18`, unless a cell names another run. The release run compares its main
@@ -142,7 +145,7 @@ e18f13a (`runs/r17.rst`). Figures of release 1.1 come from flow run `r14`
 and its release run `r14_release` (commit aa4b352). `runs/README.md` holds
 the run table and the records.
 
-| target | limit | release 1.2 candidate (`r18`, `r18_release`) | release 1.1 (`r14`, `r14_release`) | check |
+| target | limit | `r18` (F1 to F9, `r18_release`) | release 1.1 (`r14`, `r14_release`) | check |
 |---|---|---|---|---|
 | core clock, setup | 11.186 ns, slow corner, 5% OCV, 0.34 ns uncertainty | met in every mode and corner; worst +0.188 ns (`spi_cs_n` recovery in `func` and `bist`), `spi_mosi` from the falling edge +0.423 ns, core registers +0.768 ns | met, worst +0.262 ns (`spi_miso` output in `shift`), core registers +1.308 ns | slack |
 | hold | 0 at every corner, 50 ps uncertainty | met in every mode and corner, worst +0.066 ns (`shift` and `capture`, fast) | met, worst +0.080 ns | slack |
@@ -239,18 +242,22 @@ On `r14` the main DRC deck has no TM2.bR marker.
 
 ## Release 1.2, candidate
 
-The candidate for release 1.2 of `minke_chip` is commit 08bb5ca and the chip
-of flow run `r18`. `make signoff SIGNOFF_ARGS=--release` on that commit (run
-`r18_release`, `runs/r17/r18_release.txt`) reads SIGNOFF PASS. 30 checks
-pass, the goals (24.67 mW against 35.0 mW, a burst of 10,174 cycles) and the
-record check among them (21 of 21 figures against `r17_record`'s). Every own
-script passes on `r18`, R8 among them, but `own-antenna`: one gate inside
-`ce_ram0` reads a cumulative ratio of 205.7 against 200 (below). By the
-requirements' rule, SIGNOFF PASS and every own script passing, release 1.2
-is therefore not signed off, and release 1.1 (`r14_release`) remains the
+The candidate for release 1.2 of `minke_chip` is the RTL of commit 12e5c6a,
+which carries the rows F1 to F10 of the design review, and the chip of flow
+run `r19`, made from it by `make route gds views` (`runs/r19.rst`). No
+sign-off run has been made on `r19` yet, and its own scripts have not run
+(see Closed and open). Release 1.1 (`r14_release`) therefore remains the
 signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
 
-Release 1.2 carries the repairs of release 1.1 in the rows F1 to F9 of the
+The earlier candidate, flow run `r18` of commit 08bb5ca with the rows F1 to
+F9, read SIGNOFF PASS in run `r18_release` (`runs/r17/r18_release.txt`),
+and every own script passed on it but `own-antenna`, which marked one gate
+inside `ce_ram0` at a cumulative ratio of 205.7 against 200. That gate hangs
+on `A_ADDR[3]`, whose own metal inside the macro the LEF gives only as
+partial area. `r19`'s `eco_antenna` therefore puts a diode beside every
+address input of every macro. `r18` lacks row F10 and is not released.
+
+Release 1.2 carries the repairs of release 1.1 in the rows F1 to F10 of the
 design review:
 
 - the FFT window no longer walks early on a clean path at guard 1/8 and 1/4
@@ -271,14 +278,25 @@ design review:
   threshold of 3/8 outside the search, and a tracking offset of 3/8 of a
   one-sample step (specification, Window placement);
 - `DECODING` falls at a frame with an unsupported layer, and decoding starts
-  again at a frame's first cell (F9).
+  again at a frame's first cell (F9);
+- a lost coarse comparison is taken again on two single symbols, a coarse
+  move that loses the guard correlation is taken back, every acquisition
+  step takes 3/8 of a step for each sample of spacing, the halving steps
+  from guard 1/16 up move the window early only, and tracking moves it after
+  four net votes, so that a second path of about the first's power no longer
+  leaves the window 9 to 18 samples late at `TIMING_LOCK` (F10).
 
 Each repair has a bench test that fails on the RTL before it and passes on
-the release (`doc/design_review.rst`, rows F1 to F9). `make window-runs` plays
-67 two-path channels through the front end alone: 66 keep the window rule,
-against 58 before F8 (`runs/window-runs.rst`).
+the candidate (`doc/design_review.rst`, rows F1 to F10). Run `ci19`
+(`signoff run --only lock,design,bench,coverage,mutants` on 12e5c6a,
+`runs/r19/ci19.txt`) passes: 17 of 17 bench items, 97.2% of lines and 97.1%
+of branches, 26 of 30 mutants and 18 of 20 of the control draw, the same
+survivors as before. `make window-runs` keeps the window rule in 69 of 69
+two-path channels against 67 on f6bab7f, and a run of 209 channels with
+varied data and second paths of 0.8 to 1.66 times the first's power in 208
+against 190 (`runs/window-runs.rst`).
 
-| figure | release 1.1 (`r14_release`) | release 1.2 candidate (`r18_release`) |
+| figure | release 1.1 (`r14_release`) | `r18` (`r18_release`, F1 to F9) |
 |---|---|---|
 | power, workload's worst burst, typical | 25.26 mW | 24.67 mW |
 | burst | 10,174 cycles | 10,174 cycles |
@@ -346,10 +364,10 @@ clean checkout runs the same commands from synthesis on.
 
 Closed:
 
-- The sign-off command passes on the chip of release 1.2: run `r18_release` reads SIGNOFF PASS on `r18`
-  with `--release`, DRC and LVS clean, rtl pairing every register, mutants 26 of 30, 24.67 mW against
-  35.0 mW, and every own script but `own-antenna` passes on `r18`, R8 among them (32 of 32 macro clock
-  pins at 0.728 to 0.892 ns).
+- The sign-off command passed on `r18`, the earlier release 1.2 candidate with the rows F1 to F9: run
+  `r18_release` reads SIGNOFF PASS with `--release`, DRC and LVS clean, rtl pairing every register,
+  mutants 26 of 30, 24.67 mW against 35.0 mW, and every own script but `own-antenna` passes on `r18`, R8
+  among them (32 of 32 macro clock pins at 0.728 to 0.892 ns).
 - Release 1.1 is signed off: run `r14_release` reads SIGNOFF PASS in every mode and corner on `r14`, with
   DRC and LVS clean and the power and burst goals met (25.26 mW against 35.0 mW, 10,174 cycles), and every
   own script passes on `r14`, R8 among them (32 of 32 macro clock pins at 0.750 to 0.897 ns).
@@ -363,8 +381,8 @@ Closed:
 - Top-level testbench (twelve runs, some chaining several tests) and unit benches of `tdi` and `pilot_ctl`
   pass on the RTL and in gate simulation of both netlists; coverage and mutants are in CI.
 - Review findings R1 to R9 and C1 to C6 are fixed (R8 on release 1.1); C7 is corrected in the specification;
-  P1 to P5 of the release 1.1 plan stand with their runs in the design review; F1 to F9 are repaired in
-  release 1.2.
+  P1 to P5 of the release 1.1 plan stand with their runs in the design review; F1 to F10 are repaired in
+  the RTL of the release 1.2 candidate, and F1 to F9 are laid out and signed off by the command on `r18`.
 - The clock tree is designed from the floorplan (`runs/cts-3.rst`), and the ECO stages work on extracted
   parasitics with each corner timed as sign-off times it (`runs/route-6.rst`).
 - The clock tree is designed for power and R8 (`runs/cts-4.rst`): release 1.1's clock network draws
@@ -372,9 +390,10 @@ Closed:
 
 Open, and released with these misses:
 
-- Release 1.2 is not signed off: `own-antenna` marks one gate inside `ce_ram0` at a cumulative ratio of
-  205.7 against 200 on `r18` (`runs/r17.rst`, `signoff/pending`). The next layout needs a diode at the pin
-  that feeds it, then stream-out, the own antenna deck and a release run again.
+- Release 1.2 is not signed off. Its candidate `r19` carries row F10 and a diode at every macro address
+  input, and no release sign-off run and no own script has run on it yet (`runs/r19.rst`,
+  `signoff/pending`). `r18` missed `own-antenna` at one `ce_ram0` gate (205.7 against 200), which hangs
+  on `A_ADDR[3]`, and lacks row F10.
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
 - Mutants: 26 of 30 of the draw over all modules are caught (86.7%, bar 85%) and 18 of 20 of the control draw
@@ -395,13 +414,26 @@ Open, and released with these misses:
   - Every bench case uses an interleave length of 0, so no top-level test decodes with I = 1, 2 or 4.
   - The unit bench of `pilot_ctl` holds `fe_slip` at 0, so the TMCC turn and its 1-degree rule are not
     exercised there.
+- Found with the repair of row F10, not mended (`runs/window-runs.rst`):
+  - The window rule holds for a second path under 5/3 of the first's power only in the mean. A run of
+    209 channels with varied data misses one: guard 1/16, 1.57 at 30.6 samples, where the window at the
+    first path shows little more than the 3/8 of its energy that the correlation check needs, so the
+    search starts again and `TIMING_LOCK` is not set in 130 symbols.
+  - On one path from guard 1/16 up, acquisition can leave the window G/4 early, and tracking takes about
+    ten symbols a sample to bring it back (8 samples early at `TIMING_LOCK` in the guard 1/16 case of
+    `make window-runs`). The interface specification states it.
+  - A window that ends up to G samples early is inside the rule, yet with a second path near the end of
+    the guard only about G minus its delay of those samples is free of that path's previous symbol.
+    Decoding of such channels was not run.
+  - On the channel of `window_echo_turned`, 16QAM 7/8 gives packets with `ts_err` on some streams while
+    the window stays at the first path, so the bench case uses QPSK 1/2. The documents state no decoding
+    threshold for two-path channels. The model's own receiver also ends its search at the second path on
+    some of these streams.
+  - `run_window_echo` cannot judge a case that delivers no packet.
 - Found with the repairs of rows F8 and F9, not mended:
-  - `make window-runs` misses one channel of 67 (guard 1/4, a second path of 1.45 at 5.9 samples, up to
-    5 samples late), and one passing channel ends 15 to 17 samples early with a second path near the end
-    of the guard, where only a few of those samples are free of its previous symbol. Decoding of that
-    channel was not run (`runs/window-runs.rst`).
-  - The restart after an unsupported frame was run only at I = 0. With I above 0 the time deinterleaver
-    holds cells of earlier frames, frame starts among them, and that restart was not run.
+  - The bench runs the restart after an unsupported frame only at I = 0. At I = 1 and 2 its first
+    packets come flagged, from cells that the time deinterleaver held from before the stop, as the
+    interface specification states.
   - The input level table of the interface specification (AGC) was measured before row F8 and not
     measured again.
   - The bench's TS receiver skips a flagged packet that comes before the first match, and the window
@@ -411,9 +443,9 @@ Open, and released with these misses:
     test. The guard 1/4 bench case uses the second-path phase at which that RTL failed.
   - A comment in `pilot_ctl` says the offset is known after three clean symbol pairs. It takes four.
     The RTL was left as laid out.
-- The bench runs take about 1,330 s in all (run `r17_record`), against 238 s on f04e27a. The tests added
-  with F1 to F9 each need a frame or more of samples, so CI takes about an hour against its 20-minute aim.
-- The flow-against-sign-off timing table (`make timing-table`) was not run on `r18`.
+- The bench runs take about 1,520 s in all (run `ci19`), against 238 s on f04e27a. The tests added
+  with F1 to F10 each need a frame or more of samples, so CI takes about an hour against its 20-minute aim.
+- The flow-against-sign-off timing table (`make timing-table`) was not run on `r18` or `r19`.
 - The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
   not at hand here (specification, Standard and its tables).
