@@ -27,6 +27,43 @@ detailed route (3,754 s)   0 violations
 route stage (981 s)        two antenna rounds (54 and 17 diodes), each with
                            a detailed route; WNS +0.207 ns, hold -0.013 ns
                            on the extracted parasitics
+ECO ``func`` (1,543 s)     39 hold cells in two rounds; WNS +0.213 ns,
+                           hold +0.042 ns
+electrical ECO (1,582 s)   20 macro outputs buffered, 2 late ``capture``
+                           port registers moved up; macro branches trimmed
+                           by ``sg13g2_buf_2`` (``fft_ram0``, 0.881 ns) and
+                           ``sg13g2_buf_1`` (``tdi`` macro 3, 1.068 ns),
+                           and ``fft_ram1`` (0.711 ns) by a delay cell in
+                           front of its gated pin-edge registers; setup WNS
+                           +0.290 ns in ``func`` and ``bist``, +0.136 ns in
+                           ``shift`` and ``capture``; hold -0.045 ns, which
+                           the hold ECO takes
+hold ECO (925 s)           181 cells; hold +0.075 ns in every mode at the
+                           fast corner
+``eco_antenna`` (1,042 s)  318 macro-pin diodes (every address input of
+                           every macro and four ``ce_ram1`` data inputs),
+                           at most 36.4 um from their pins; 1 fanout
+                           buffer; 0 router violations and 0 antenna nets
+                           after its route; the via spacing step found no
+                           pair
 =========================  ===============================================
 
+.. image:: r19/route.png
+
+The picture shows ``r19`` after ``eco_antenna``, with the macro rows and
+keep-out of ``r14`` to ``r18``.
+
 Each stage's figures are the flow's own, from its log.
+
+Own scripts on ``r19``
+----------------------
+
+``make own-checks OWN_CHECK_TARGETS="own-clock-skew own-utilization"`` on
+the database after ``eco_antenna``, beside the stream-out:
+
+- ``own-clock-skew`` passes: every macro clock pin lies 0.727 to 0.856 ns
+  ahead of its pin-edge registers (R8, 0.7 to 0.9 ns), and its bad-input
+  case fails as it should.
+- ``own-utilization`` passes: cells and macros fill 53.29% of the core less
+  the keep-out, with 74,507 standard cells in the floorplan.
+

@@ -9,9 +9,9 @@ core clock of 89.4 MHz (11.186 ns), 14 single- and two-port SRAM macros and a
 ring of 69 pads. An SPI slave gives access to the registers, and a scan and
 memory BIST mode serve production test.
 
-![Routed chip](runs/r18/route.png)
+![Routed chip](runs/r19/route.png)
 
-The picture shows the routed chip of flow run `r18`, the release 1.2 candidate: the five
+The picture shows the routed chip of flow run `r19`, the release 1.2 candidate: the five
 time deinterleaver macros along the north and south edges, the FFT, carrier
 store and estimator macros in the two inner rows, the logic between them,
 and the fuse keep-out in the south-west corner. Release 1.1's chip (`r14`) is
