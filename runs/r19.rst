@@ -46,6 +46,8 @@ hold ECO (925 s)           181 cells; hold +0.075 ns in every mode at the
                            buffer; 0 router violations and 0 antenna nets
                            after its route; the via spacing step found no
                            pair
+stream-out (1,839 s)       the kit's density rules pass (Activ 37.04%,
+                           Metal1 41.11%, Metal2 38.72%)
 =========================  ===============================================
 
 .. image:: r19/route.png
@@ -66,4 +68,21 @@ the database after ``eco_antenna``, beside the stream-out:
   case fails as it should.
 - ``own-utilization`` passes: cells and macros fill 53.29% of the core less
   the keep-out, with 74,507 standard cells in the floorplan.
+
+``make own-checks OWN_CHECK_TARGETS="own-scan-shift own-four-state"`` on the
+final netlist:
+
+- ``own-scan-shift`` passes: 10,209 flip-flops shift through the eight
+  chains (``r18``: 10,204; the window repair adds five), and its bad-input
+  cases fail as they should.
+- ``own-four-state`` passes: 105,222 cycles with every output known.
+
+After ``make views``, ``pad-table`` and ``views-check`` pass (69 pads on
+their sides, every view read back against the netlist), and
+``own-bist-gatesim`` passes on the final netlist (14 of 14 macros, done
+1,873 us after the start).
+
+Not run on ``r19``: ``own-antenna`` (about 75 minutes on the GDS),
+``own-current-density`` (it reads the sign-off command's IR output) and the
+release sign-off run. They are the next step.
 

@@ -244,10 +244,13 @@ On `r14` the main DRC deck has no TM2.bR marker.
 
 The candidate for release 1.2 of `minke_chip` is the RTL of commit 12e5c6a,
 which carries the rows F1 to F10 of the design review, and the chip of flow
-run `r19`, made from it by `make route gds views` (`runs/r19.rst`). No
-sign-off run has been made on `r19` yet, and its own scripts have not run
-(see Closed and open). Release 1.1 (`r14_release`) therefore remains the
-signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
+run `r19`, made from it by `make route gds views` (`runs/r19.rst`). On
+`r19` the router reports 0 violations and 0 antenna nets, and the own
+scripts for clock skew (R8 met, 0.727 to 0.856 ns), utilization (53.29%),
+scan shift (10,209 flip-flops), four-state reset, pad table, views and
+memory BIST on the final netlist (14 of 14) pass. The release sign-off run,
+`own-antenna` and `own-current-density` have not run on it yet, so release
+1.1 (`r14_release`) remains the signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
 
 The earlier candidate, flow run `r18` of commit 08bb5ca with the rows F1 to
 F9, read SIGNOFF PASS in run `r18_release` (`runs/r17/r18_release.txt`),
@@ -391,8 +394,8 @@ Closed:
 Open, and released with these misses:
 
 - Release 1.2 is not signed off. Its candidate `r19` carries row F10 and a diode at every macro address
-  input, and no release sign-off run and no own script has run on it yet (`runs/r19.rst`,
-  `signoff/pending`). `r18` missed `own-antenna` at one `ce_ram0` gate (205.7 against 200), which hangs
+  input. It is routed and streamed out, and seven own scripts pass on it, but the release sign-off run,
+  `own-antenna` and `own-current-density` have not run on it yet (`runs/r19.rst`, `signoff/pending`). `r18` missed `own-antenna` at one `ce_ram0` gate (205.7 against 200), which hangs
   on `A_ADDR[3]`, and lacks row F10.
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
