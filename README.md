@@ -248,7 +248,7 @@ run `r19`, made from it by `make route gds views` (`runs/r19.rst`). On
 `r19` the router reports 0 violations and 0 antenna nets, and the own
 scripts for clock skew (R8 met, 0.727 to 0.856 ns), utilization (53.29%),
 scan shift (10,209 flip-flops), four-state reset, pad table, views and
-memory BIST on the final netlist (14 of 14) pass. The release sign-off run,
+memory BIST on the final netlist (14 of 14) pass, each failing on its bad inputs. The release sign-off run,
 `own-antenna` and `own-current-density` have not run on it yet, so release
 1.1 (`r14_release`) remains the signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
 
