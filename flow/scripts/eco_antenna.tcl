@@ -44,6 +44,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Standard-cell inputs that need a diode beside the cell
+# The router's check passes these gates, but the strict copy of the kit's
+# antenna deck (own-antenna) finds the cumulative ratio just over 200 on
+# them: 200.4 at place17319/A from Metal2 up and 200.6 at the clock buffer's
+# input from Metal4 up, on the GDS of r19. A diode in the next site, joined
+# on Metal1 or Metal2, takes both well under the limit.
+set gate_diode_pins {
+  place17319 A
+  clkbuf_leaf_32_u_core.u_tdi.pipe_clk A
+}
+
 # Record where every cell stands
 foreach inst [$block getInsts] {
   set location([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -87,6 +98,27 @@ foreach {inst_name pin_name} $diode_pins {
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   puts "eco_antenna: diode $count on [$net getName] at $inst_name/$pin_name"
+}
+# Place a diode at the right edge of each cell in the gate list
+set gate_count 0
+foreach {inst_name pin_name} $gate_diode_pins {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_antenna: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_antenna: no connected pin $pin_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  set box [$inst getBBox]
+  incr gate_count
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_gate_diode_$gate_count]
+  $diode setLocation [$box xMax] [$box yMin]
+  $diode setOrient [$inst getOrient]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco_antenna: gate diode $gate_count on [$net getName] at $inst_name/$pin_name"
 }
 detailed_placement
 check_placement -verbose
@@ -267,7 +299,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       lappend touched [$net getName]
     }
   }
@@ -317,10 +349,24 @@ foreach {inst_name pin_name} $diode_pins {
   puts [format "eco_antenna: diode %d %.1f um from %s/%s" $number $distance $inst_name $pin_name]
 }
 
+# Check that each gate diode stands beside its cell
+set number 0
+foreach {inst_name pin_name} $gate_diode_pins {
+  incr number
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set diode_box [[[$block findInst eco_antenna_gate_diode_$number] findITerm A] getBBox]
+  set pin_box [$iterm getBBox]
+  set distance [expr {(abs([$pin_box xCenter] - [$diode_box xCenter]) + abs([$pin_box yCenter] - [$diode_box yCenter])) / double($dbu)}]
+  if {$distance > 20.0} {
+    error "eco_antenna: gate diode $number stands $distance um from $inst_name/$pin_name"
+  }
+  puts [format "eco_antenna: gate diode %d %.1f um from %s/%s" $number $distance $inst_name $pin_name]
+}
+
 # Stop on a core net that is left without wires
 set unrouted {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
     continue
   }
   set core 1
@@ -350,4 +396,4 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-puts "eco_antenna: $count diodes added"
+puts "eco_antenna: $count diodes at macro pins and $gate_count beside cells added"
