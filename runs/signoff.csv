@@ -7,7 +7,7 @@ minke,bench_peak_start_ns,2.60191e+07
 minke,cell_area_um2,1.44846e+06
 minke,core_area_um2,8.8589e+06
 minke,die_area_um2,1.36746e+07
-minke,excepted_endpoints,10635
+minke,excepted_endpoints,10751
 minke,exceptions,27
 minke,hold_slack_ns,0.066092
 minke,max_delays_ns,128

@@ -2,7 +2,12 @@
 
 include = "signoff/minke.limits.toml"
 design = "design.json"
-patience = 6
+# Every tool's time-out is 12 times the command's own. In the release run
+# of r19, with the own scripts running beside it, the rtl check read the RTL
+# a second time, optimised, two hours in, and failed on that comparison (526
+# collar and datapath registers without a partner); alone on the same
+# netlist it passed in 1,047 s on its first reading.
+patience = 12
 
 # Build folder of the flow, which a run may point elsewhere with -D build=FOLDER
 [vars]
