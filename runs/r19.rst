@@ -82,7 +82,6 @@ their sides, every view read back against the netlist), and
 ``own-bist-gatesim`` passes on the final netlist (14 of 14 macros, done
 1,873 us after the start).
 
-Not run on ``r19``: ``own-antenna`` (about 75 minutes on the GDS),
-``own-current-density`` (it reads the sign-off command's IR output) and the
-release sign-off run. They are the next step.
-
+The release sign-off run ``r19_release`` and ``own-antenna`` on ``r19``
+then failed (``r19/r19_release.txt``); ``r20`` (``r20.rst``) takes up the
+antenna markers.

@@ -11,7 +11,7 @@ memory BIST mode serve production test.
 
 ![Routed chip](runs/r19/route.png)
 
-The picture shows the routed chip of flow run `r19`, the release 1.2 candidate: the five
+The picture shows the routed chip of flow run `r19`, which the release 1.2 candidate `r20` repeats with two more diodes: the five
 time deinterleaver macros along the north and south edges, the FFT, carrier
 store and estimator macros in the two inner rows, the logic between them,
 and the fuse keep-out in the south-west corner. Release 1.1's chip (`r14`) is
@@ -89,7 +89,9 @@ a diode beside every functional and BIST address input of every macro and
 beside the listed data inputs of `ce_ram1`, since the antenna check with
 diode credit per layer flagged gates behind those pins. The macro LEF gives
 each pin's own metal only as partial area, which the router's antenna check
-leaves out. The electrical ECO takes `sg13g2_buf_1` for a macro clock branch
+leaves out. It also puts a diode beside two listed cell inputs that the
+same check marked on `r19` at ratios just over 200, and routes again every
+signal and clock net whose pins it moved. The electrical ECO takes `sg13g2_buf_1` for a macro clock branch
 that leads by 0.22 to 0.33 ns too much, since `sg13g2_dlygate4sd1_1` there
 left the Viterbi macro 0.694 ns ahead on `r17`, under R8. The stage of flow
 run `r18`, which swapped that cell and put a diode on one buffer input of
@@ -132,18 +134,22 @@ of CI. `signoff/pending` lists what stays open.
 
 ## Targets and results
 
-The release 1.2 candidate is now the chip of flow run `r19` (RTL with the rows
-F1 to F10), on which no sign-off run has been made yet. Its flow figures are
-in `runs/r19.rst`. The column `r18` holds the earlier candidate with the rows
-F1 to F9. Its figures come from flow run `r18` and its release sign-off
-run `r18_release`, made with `make signoff SIGNOFF_ARGS=--release` at
-commit 08bb5ca (`runs/r17/r18_release.txt`), and from the own scripts run on
-`r18`, unless a cell names another run. The release run compares its main
-figures with `runs/signoff.csv`, which run `r17_record` wrote with
-`--record` on `r17`, the same chip before the stage `eco_antenna` of
-e18f13a (`runs/r17.rst`). Figures of release 1.1 come from flow run `r14`
-and its release run `r14_release` (commit aa4b352). `runs/README.md` holds
-the run table and the records.
+The release 1.2 candidate is now the chip of flow run `r20` (RTL with the rows
+F1 to F10): `r19` with two more antenna diodes (`runs/r20.rst`). The release
+sign-off run has not been made on it. The release run on `r19`,
+`r19_release` (`runs/r19/r19_release.txt`), failed two checks: rtl, which
+passed alone on the same netlist (`r19_rtl`), and record, on a figure that
+row F10 moves and that run `rec20` has since renewed. The column `r18` holds
+the earlier candidate with the rows F1 to F9. Its figures come from flow run
+`r18` and its release sign-off run `r18_release`, made with `make signoff
+SIGNOFF_ARGS=--release` at commit 08bb5ca (`runs/r17/r18_release.txt`), and
+from the own scripts run on `r18`, unless a cell names another run. The
+release run compares its main figures with `runs/signoff.csv`, which run
+`r17_record` wrote with `--record` on `r17`, the same chip before the stage
+`eco_antenna` of e18f13a (`runs/r17.rst`); run `rec20` renewed the four
+figures of the exceptions check on `r20`. Figures of release 1.1 come from
+flow run `r14` and its release run `r14_release` (commit aa4b352).
+`runs/README.md` holds the run table and the records.
 
 | target | limit | `r18` (F1 to F9, `r18_release`) | release 1.1 (`r14`, `r14_release`) | check |
 |---|---|---|---|---|
@@ -244,13 +250,31 @@ On `r14` the main DRC deck has no TM2.bR marker.
 
 The candidate for release 1.2 of `minke_chip` is the RTL of commit 12e5c6a,
 which carries the rows F1 to F10 of the design review, and the chip of flow
-run `r19`, made from it by `make route gds views` (`runs/r19.rst`). On
-`r19` the router reports 0 violations and 0 antenna nets, and the own
-scripts for clock skew (R8 met, 0.727 to 0.856 ns), utilization (53.29%),
-scan shift (10,209 flip-flops), four-state reset, pad table, views and
-memory BIST on the final netlist (14 of 14) pass, each failing on its bad inputs. The release sign-off run,
-`own-antenna` and `own-current-density` have not run on it yet, so release
-1.1 (`r14_release`) remains the signed-off chip. `signoff/pending` lists the miss (`release_1_2`).
+run `r20` (`runs/r20.rst`). `r20` is `r19` (`runs/r19.rst`) with the stage
+`eco_antenna` run again, which puts a diode beside the two cell inputs that
+`own-antenna` marked on `r19`. The release sign-off run has not been made
+on `r20`, so release 1.1 (`r14_release`) remains the signed-off chip.
+`signoff/pending` lists the miss (`release_1_2`).
+
+On `r19`, the release run `r19_release` (`runs/r19/r19_release.txt`) read
+SIGNOFF FAIL: 28 checks passed, DRC and LVS among them, and two failed.
+The rtl check found 526 registers without a partner, mostly in the BIST
+collars, after it read the RTL a second time, optimised, two hours into the
+run; alone on the same netlist it passed, 7 of 7 items in 1,047 s (run
+`r19_rtl`). The record check failed on `excepted_endpoints` (10,751 against
+10,635, a figure that must match), which the front-end registers of row F10
+move; run `rec20` renewed it. `own-antenna` marked two gates at cumulative
+ratios of 200.4 and 200.6 against 200; the other own scripts passed.
+
+On `r20`, `own-antenna` passes with no marker (deck run of 5,227 s), and
+`own-clock-skew` (R8, 0.727 to 0.856 ns), `own-utilization` (53.29%),
+`pad-table`, `views-check` and `own-current-density` (41.4% of the DC limit,
+on the IR output of the run below) pass. Run `r20_partial`, `signoff run
+--only` with every check of the layout, netlist and timing but bench,
+coverage, mutants and gatesim (patience 12), passed 23 of its 24 checks, LVS (29 of 29 items), rtl (7 of 7), slack (81 of 81), routing and antenna among them; its DRC had not finished when this was written (`runs/r20/r20_partial.txt`). Not run on `r20`:
+`own-scan-shift`, `own-four-state` and `own-bist-gatesim` (they passed on
+`r19`, whose logic `r20` keeps, and the equiv check proves `r20`'s final
+netlist equal to the synthesized one), and the release run.
 
 The earlier candidate, flow run `r18` of commit 08bb5ca with the rows F1 to
 F9, read SIGNOFF PASS in run `r18_release` (`runs/r17/r18_release.txt`),
@@ -260,103 +284,6 @@ on `A_ADDR[3]`, whose own metal inside the macro the LEF gives only as
 partial area. `r19`'s `eco_antenna` therefore puts a diode beside every
 address input of every macro. `r18` lacks row F10 and is not released.
 
-Release 1.2 carries the repairs of release 1.1 in the rows F1 to F10 of the
-design review:
-
-- the FFT window no longer walks early on a clean path at guard 1/8 and 1/4
-  (F1);
-- a layer written inside a frame takes effect at the next frame that
-  starts after it is taken, and the frame in work stays whole (F2);
-- acquisition takes and keeps a timing only where the guard correlation
-  shows, and the DC average settles within 2,048 samples (F3);
-- a restart of decoding without a reset starts the TS as after a reset (F4);
-- a BIST stop keeps the results of finished macros (F5);
-- a frame begun while `rst_n` is low is lost, as the interface states (F6);
-- the SPI inputs are timed from the falling edge of `spi_sclk`, 5 ns before
-  the sampling edge, and the flow bounds the test modes' hold repair so that
-  the window is kept (F7, `runs/spi-input.rst`);
-- with a second path of up to 5/3 of the first's power inside the guard, the
-  window ends at the first path from `TIMING_LOCK` on (F8): a coarse step and
-  two-symbol steps in acquisition from guard 1/16 up, a correlation
-  threshold of 3/8 outside the search, and a tracking offset of 3/8 of a
-  one-sample step (specification, Window placement);
-- `DECODING` falls at a frame with an unsupported layer, and decoding starts
-  again at a frame's first cell (F9);
-- a lost coarse comparison is taken again on two single symbols, a coarse
-  move that loses the guard correlation is taken back, every acquisition
-  step takes 3/8 of a step for each sample of spacing, the halving steps
-  from guard 1/16 up move the window early only, and tracking moves it after
-  four net votes, so that a second path of about the first's power no longer
-  leaves the window 9 to 18 samples late at `TIMING_LOCK` (F10).
-
-Each repair has a bench test that fails on the RTL before it and passes on
-the candidate (`doc/design_review.rst`, rows F1 to F10). Run `ci19`
-(`signoff run --only lock,design,bench,coverage,mutants` on 12e5c6a,
-`runs/r19/ci19.txt`) passes: 17 of 17 bench items, 97.2% of lines and 97.1%
-of branches, 26 of 30 mutants and 18 of 20 of the control draw, the same
-survivors as before. `make window-runs` keeps the window rule in 69 of 69
-two-path channels against 67 on f6bab7f, and a run of 209 channels with
-varied data and second paths of 0.8 to 1.66 times the first's power in 208
-against 190 (`runs/window-runs.rst`).
-
-| figure | release 1.1 (`r14_release`) | `r18` (`r18_release`, F1 to F9) |
-|---|---|---|
-| power, workload's worst burst, typical | 25.26 mW | 24.67 mW |
-| burst | 10,174 cycles | 10,174 cycles |
-| worst setup slack (core registers, slow) | +1.308 ns | +0.768 ns (`ce_freq_pass` data sums) |
-| worst setup slack (all paths) | +0.262 ns (`spi_miso` output in `shift`) | +0.188 ns (`spi_cs_n` recovery in `func`) |
-| worst hold slack (fast) | +0.080 ns | +0.066 ns |
-| electrical, clocks | 37 of 37, 32 of 32 | 37 of 37, 32 of 32 |
-| IR drop VDD / VSS | 0.193% / 0.156% | 0.23% / 0.15% |
-| R8 (own clock-skew check) | 32 of 32 inside, 0.750 to 0.897 ns | 32 of 32 inside, 0.728 to 0.892 ns |
-| DRC, LVS | clean, 29 of 29 | clean in the main decks, 29 of 29 |
-| mutants | 26 of 30, control 18 of 20 | 26 of 30, control 18 of 20 |
-
-The sign-off runs on `r15` and `r17` showed what the layout of the repairs
-needed beyond them (`runs/r15.rst`, `runs/r17.rst`):
-
-- The demapper's delay lines and queue are packed arrays, and the FFT's
-  twiddle table keeps its own hierarchy until mapping, so that every
-  flip-flop keeps its RTL name. On `r15` the `rtl` check could not pair 160
-  registers whose netlist names synthesis had changed. `r17_record` pairs
-  every register.
-- The stage `eco_antenna` ends with `flow/scripts/via_spacing.tcl`, which
-  moves apart via cuts of two nets that face each other at the minimum
-  spacing. Magic, which sign-off's `lvs` check uses to read the GDS, grows
-  and merges such cuts into one contact, and that was the short of `r15` and
-  `r16`. With `VIA_SPACING_CHECK_ONLY=1` the step fails on the unedited copy
-  of `r16`. On `r17` it moved one new pair, and lvs found no short.
-- `r17_record` read every check of the command passing but mutants (25 of
-  30), while `own-clock-skew` (the Viterbi macro 0.694 ns ahead) and
-  `own-antenna` (two gates in `ce_ram0` at 205.7 and 204.5, one buffer input
-  at 200.6) failed. `r18` is `r17` with `eco_antenna` of e18f13a, which
-  turns the Viterbi macro's trim delay cell into a buffer and adds ten
-  diodes. On `r18` R8 is met and the buffer input and the `ce_ram0` gate
-  beside the enables are clear, but the `ce_ram0` gate above the address
-  bits 6 and 7 still reads 205.7. The diodes at `A_ADDR[6]`,
-  `A_BIST_ADDR[6]`, `A_ADDR[7]` and `A_BIST_ADDR[7]` left its ratio as it
-  was, so the gate hangs on another pin. The nearest other inputs are
-  `A_BM[15]` and `A_BIST_BM[15]`, 10.6 and 12.0 um away in x, as the bit
-  mask pins were beside the gate that `r15` showed in `ce_ram1`.
-- The bench test `neighbours` plays one segment without and with carriers
-  of the neighbouring segments outside every trial bin of the integer
-  offset search, and expects `FREQ_LOCK` after the same number of samples.
-  It catches the surviving mutant that let bins outside the segment vote,
-  which brought the mutants to 26 of 30.
-
-## Release 1.0
-
-Release 1.0 of `minke_chip` is commit e625adb and the chip of flow run
-`route-8`, and stays buildable from that commit. `signoff run
-signoff/minke.toml --release` on a clean checkout of that commit (run
-`r8_release`) reads SIGNOFF PASS: 30 checks pass, the record check among
-them (21 of 21 figures). Its figures lie within 2% of the record that run
-`r6_full` wrote on `route-6`.
-
-One of the project's own scripts does not pass on it: the R8 clock-skew
-check misses 4 of 32 macro clock pins. By the requirements that chip is
-therefore not signed off. R8 was missed by the tree stages of `cts-2`,
-`cts-3`, `route-5` and `route-6`, and release 1.1 meets it.
 
 `route-8` was made in a copy of `route-6`'s build folder, with the commands
 of the `eco_antenna`, stream-out and `views` recipes run one by one, because
@@ -393,10 +320,13 @@ Closed:
 
 Open, and released with these misses:
 
-- Release 1.2 is not signed off. Its candidate `r19` carries row F10 and a diode at every macro address
-  input. It is routed and streamed out, and seven own scripts pass on it, but the release sign-off run,
-  `own-antenna` and `own-current-density` have not run on it yet (`runs/r19.rst`, `signoff/pending`). `r18` missed `own-antenna` at one `ce_ram0` gate (205.7 against 200), which hangs
-  on `A_ADDR[3]`, and lacks row F10.
+- Release 1.2 is not signed off. Its candidate `r20` (`r19` with two more antenna diodes) has not had
+  its release sign-off run (`runs/r20.rst`, `signoff/pending`). The release run on `r19` failed the rtl
+  check, which passed alone on the same netlist, and the record check on one figure that row F10 moves;
+  `own-antenna` marked two gates of `r19` at 200.4 and 200.6 against 200 (`runs/r19/r19_release.txt`).
+- The rtl check's result depended on the load of the machine: with the own scripts beside it, it read the
+  RTL a second time, optimised, and failed on registers that it pairs when alone. `patience` is now 12;
+  whether that is enough under the full load of a release run is not yet known.
 - The data-path power recovery on the routed database (item 4 of the release 1.1 plan) is not a flow
   stage; its probe saved 0.041 mW and broke `shift` setup (`runs/power-recovery.rst`, `signoff/pending`).
 - Mutants: 26 of 30 of the draw over all modules are caught (86.7%, bar 85%) and 18 of 20 of the control draw
@@ -447,7 +377,8 @@ Open, and released with these misses:
   - A comment in `pilot_ctl` says the offset is known after three clean symbol pairs. It takes four.
     The RTL was left as laid out.
 - The bench runs take about 1,520 s in all (run `ci19`), against 238 s on f04e27a. The tests added
-  with F1 to F10 each need a frame or more of samples, so CI takes about an hour against its 20-minute aim.
+  with F1 to F10 each need a frame or more of samples, and the mutant runs repeat them, so CI took 7,421 s
+  at the last landing against its 20-minute aim.
 - The flow-against-sign-off timing table (`make timing-table`) was not run on `r18` or `r19`.
 - The TMCC and AC carrier positions, the pilot and energy-dispersal sequences, the TMCC synchronization
   words and the interleaver delays of the model have not been checked against ARIB STD-B31, whose text is
