@@ -320,7 +320,7 @@ def write_case(directory, case, layer, tx, i, q):
     if "level_codes" in case:
         rms = np.sqrt(np.mean(i.astype(float) ** 2 + q.astype(float) ** 2) / 2)
         params.append(("rms_codes", f"{rms:.1f}"))
-    params += [(key, case[key]) for key in ("level_codes", "tuner_range_db", "dc_i", "dc_q") if key in case]
+    params += [(key, case[key]) for key in ("level_codes", "tuner_range_db", "dc_i", "dc_q", "payload_seed") if key in case]
     with open(os.path.join(directory, "params.txt"), "w") as handle:
         for key, value in params:
             handle.write(f"{key} {value}\n")
@@ -353,7 +353,7 @@ def run(name, write=None, decode=True, stored=None):
         print(f"transmit: {after.modulation} {after.rate} from the frame start at symbol "
               f"{t.SYMBOLS_PER_FRAME - FIRST_FRAME_SYMBOL + t.SYMBOLS_PER_FRAME} of the stream")
     else:
-        tx = transmitter.Transmitter(layer, first, case["symbols"])
+        tx = transmitter.Transmitter(layer, first, case["symbols"], payload_seed=case.get("payload_seed", 0))
     carriers = tx.all_carriers()
     print(f"transmit: {len(tx.carried)} packets carried, {layer.packets_per_frame} a frame")
     fields = transmitter.tmcc_decode(transmitter.tmcc_frame_bits(0, layer))

@@ -33,11 +33,16 @@ class Layer:
         assert self.packets_per_frame * 204 == self.frame_bytes
 
 
-def ts_packet(sequence):
-    """A 188-byte packet on PID 0x100 whose payload starts with its sequence number."""
+def ts_packet(sequence, payload_seed=0):
+    """A 188-byte packet on PID 0x100 whose payload starts with its sequence number.
+
+    A payload seed other than 0 draws other pseudo-random bytes for the same
+    sequence numbers, so that a case can keep its stream start and layer and
+    still carry other data.
+    """
     header = [0x47, 0x01, 0x00, 0x10 | (sequence & 0x0F)]
     number = [(sequence >> 24) & 0xFF, (sequence >> 16) & 0xFF, (sequence >> 8) & 0xFF, sequence & 0xFF]
-    rng = np.random.default_rng(sequence + 7919)
+    rng = np.random.default_rng(sequence + 7919 + (payload_seed << 32))
     return header + number + [int(v) for v in rng.integers(0, 256, 180)]
 
 
@@ -97,10 +102,11 @@ def tmcc_decode(bits):
 
 
 class Transmitter:
-    def __init__(self, layer, first_symbol, symbols, first_sequence_frame=-1):
+    def __init__(self, layer, first_symbol, symbols, first_sequence_frame=-1, payload_seed=0):
         self.layer = layer
         self.first_symbol = first_symbol
         self.symbols = symbols
+        self.payload_seed = payload_seed
         self._build_streams(first_sequence_frame)
 
     def _build_streams(self, first_frame):
@@ -134,7 +140,7 @@ class Transmitter:
         packet = first_packet
         while 204 * packet - 1 + 204 <= end_byte:
             sequence = (packet - self.carried.start) & 0xFFFFFFFF
-            data = ts_packet(sequence)
+            data = ts_packet(sequence, self.payload_seed)
             coded = data + fec.rs_encode(data)
             begin = 204 * packet - 1 - start_byte
             plain[begin:begin + 204] = coded
