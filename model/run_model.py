@@ -132,6 +132,18 @@ CASES = {
                                taps=[(0, 1.0), (23.5, np.sqrt(1.19) * np.exp(4.40j))], offset=0.0, sfo_ppm=0.0,
                                first_frame_symbol=159, adc_rms=128.0,
                                symbols=134, min_packets=2, seed=85),
+    # A second path just under 5/3 of the first's power, and one near the end
+    # of the guard. The stream starts 26 symbols before the frame start, and
+    # the payload seed picks data on which the timing search of a chip can
+    # end at the second path.
+    "window_echo_strong": dict(guard="1/16", modulation="QPSK", rate="2/3", snr_db=60.0,
+                               taps=[(0, 1.0), (15.9, np.sqrt(1.61) * np.exp(1.52j))], offset=0.0, sfo_ppm=0.0,
+                               first_frame_symbol=178, adc_rms=128.0, payload_seed=39,
+                               symbols=90, min_packets=1, seed=86),
+    "window_echo_far": dict(guard="1/16", modulation="16QAM", rate="1/2", snr_db=60.0,
+                            taps=[(0, 1.0), (30.6, np.sqrt(1.57) * np.exp(0.92j))], offset=0.0, sfo_ppm=0.0,
+                            first_frame_symbol=178, adc_rms=128.0, payload_seed=6,
+                            symbols=52, min_packets=0, seed=87),
     # One clean path into the third frame, long enough for the packets of a
     # restart at its start, for a layer that turns unsupported for the second
     # frame while the decoders run
