@@ -1846,8 +1846,10 @@ module minke_tb;
   // time constant of the tuner's RC filter on agc_pwm
   localparam real TUNER_TAU_NS = 100000.0;
 
-  // watchdog time of the tests that load their own cases, in symbols of 640 samples
+  // watchdog time of the tests that load their own cases, in symbols of 640 samples,
+  // and of those that play them at the tuner's rate
   int own_case_symbols = 0;
+  int own_case_symbols_real = 0;
 
   // Tuner gain, spanning tuner_range_db over the pulse density of agc_pwm
   // and giving tuner_scale at a density of 1/2
@@ -2081,8 +2083,8 @@ module minke_tb;
 
   // A second path inside the guard, weaker than 5/3 of the first, from
   // rst_n. From TIMING_LOCK on the window must end at the first path at every
-  // symbol, and every packet delivered must be clean.
-  task automatic run_window_echo(string name);
+  // symbol, and with packets set every packet delivered must be clean.
+  task automatic run_window_echo(string name, bit packets = 1);
     realtime drain;
 
     new_phase();
@@ -2101,28 +2103,45 @@ module minke_tb;
     check_window_span(guard_samples, int'(LATE_SAMPLES), case_symbols - 2);
 
     // packets from the first one clean
-    rule = RULE_ECHO_PACKETS;
-    drain = 4.0 * symbol_samples * 16 * adc_period;
-    while (receiver.matched < packets_needed) begin
-      if (receiver.errored > 0)
-        fail($sformatf("%s: packet %0d of the TS port has ts_err (%0d matched before it)", name, receiver.received,
-                       receiver.matched));
-      if (source.finished && $realtime > source.last_strobe + drain)
-        fail($sformatf("%s: %0d packets matched, %0d needed (%0d received, %0d with ts_err)", name,
-                       receiver.matched, packets_needed, receiver.received, receiver.errored));
-      poll();
+    if (packets) begin
+      rule = RULE_ECHO_PACKETS;
+      drain = 4.0 * symbol_samples * 16 * adc_period;
+      while (receiver.matched < packets_needed) begin
+        if (receiver.errored > 0)
+          fail($sformatf("%s: packet %0d of the TS port has ts_err (%0d matched before it)", name, receiver.received,
+                         receiver.matched));
+        if (source.finished && $realtime > source.last_strobe + drain)
+          fail($sformatf("%s: %0d packets matched, %0d needed (%0d received, %0d with ts_err)", name,
+                         receiver.matched, packets_needed, receiver.received, receiver.errored));
+        poll();
+      end
+      if (receiver.first_index != param_int("first_packet_sequence", 0) || receiver.errored > 0)
+        fail($sformatf("%s: first packet delivered is number %0d of the stream, expected %0d, and %0d with ts_err", name,
+                       receiver.first_index, param_int("first_packet_sequence", 0), receiver.errored));
+      rule = "";
+      $display("[%0t] %s: %0d packets clean from number %0d", $time, name, receiver.matched, receiver.first_index);
     end
-    if (receiver.first_index != param_int("first_packet_sequence", 0) || receiver.errored > 0)
-      fail($sformatf("%s: first packet delivered is number %0d of the stream, expected %0d, and %0d with ts_err", name,
-                     receiver.first_index, param_int("first_packet_sequence", 0), receiver.errored));
-    rule = "";
-    $display("[%0t] %s: %0d packets clean from number %0d", $time, name, receiver.matched, receiver.first_index);
+    else
+      $display("[%0t] %s: window checked, packets not checked", $time, name);
     source.pause();
     check_samples_final();
     finish_checks(0);
     switch_case("short");
     source.loop = 1;
     pass();
+  endtask
+
+  // Play a window_echo case at the tuner's sample rate, and give the next
+  // phase of the run its own rate back
+  task automatic run_window_echo_real(string name, bit packets);
+    realtime period = adc_period;
+
+    adc_period = ADC_PERIOD_REAL;
+    source.period_ns = adc_period;
+    $display("[%0t] %s: adc_clk %0.3f ns", $time, name, adc_period);
+    run_window_echo(name, packets);
+    adc_period = period;
+    source.period_ns = adc_period;
   endtask
 
   //--------------------------------------------------------------------------
@@ -2370,6 +2389,20 @@ module minke_tb;
     handed_test = 0;
   end
 
+  // window_echo_strong
+  initial forever begin
+    wait (handed_test == 20);
+    run_window_echo_real("window_echo_strong", 1);
+    handed_test = 0;
+  end
+
+  // window_echo_far
+  initial forever begin
+    wait (handed_test == 21);
+    run_window_echo_real("window_echo_far", 0);
+    handed_test = 0;
+  end
+
   // layer_unsupported
   initial forever begin
     wait (handed_test == 17);
@@ -2430,7 +2463,7 @@ module minke_tb;
         end
         // These play cases of their own and leave the short case loaded.
         "window_guard", "acquire_settle", "window_echo_quarter", "window_echo_sixteenth",
-        "window_echo_turned", "layer_unsupported": begin
+        "window_echo_turned", "window_echo_strong", "window_echo_far", "layer_unsupported": begin
           if (i > 0 && case_name != "short")
             fail($sformatf("looped-case test %s cannot follow a data test", phases[i]));
           case_name = "short";
@@ -2441,6 +2474,8 @@ module minke_tb;
             "window_echo_quarter": own_case_symbols += 190;
             "window_echo_sixteenth": own_case_symbols += 170;
             "window_echo_turned": own_case_symbols += 160;
+            "window_echo_strong": own_case_symbols_real += 100;
+            "window_echo_far": own_case_symbols_real += 60;
             default: own_case_symbols += 420;
           endcase
         end
@@ -2475,7 +2510,7 @@ module minke_tb;
     // watchdog from the length of the case
     limit = phases.size() * ((source.loop ? 80 : case_symbols) + 10) * symbol_samples * 16.0 *
             (test_name == "workload" ? ADC_PERIOD_REAL : adc_period) +
-            own_case_symbols * 640 * 16.0 * adc_period + 5e6;
+            own_case_symbols * 640 * 16.0 * adc_period + own_case_symbols_real * 640 * 16.0 * ADC_PERIOD_REAL + 5e6;
     fork
       begin
         #(limit);
@@ -2508,6 +2543,8 @@ module minke_tb;
         "window_echo_quarter": hand_off(15);
         "window_echo_sixteenth": hand_off(16);
         "window_echo_turned": hand_off(19);
+        "window_echo_strong": hand_off(20);
+        "window_echo_far": hand_off(21);
         "layer_unsupported": hand_off(17);
         "neighbours": hand_off(18);
         "window_guard": hand_off(1);
