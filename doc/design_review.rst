@@ -13,7 +13,7 @@ same function, clock and outline, was read against the records of release
 1.0 and added the rows P1 to P5. Cases at the ports of release 1.1 that break
 the interface specification added the rows F1 to F7, cases at the ports of
 the RTL with those repairs added F8 and F9, and cases at the ports of the RTL
-with F8 added F10.
+with F8 added F10 and then F11.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +396,22 @@ with F8 added F10.
        instead of three (specification, Window placement).
      - bench test ``window_echo_turned``; front-end window runs
        (``runs/window-runs.rst``)
+   * - F11
+     - A second path of 1.61 times the first's power at 15.9 samples, guard
+       1/16, 1.52 rad, at the tuner's sample rate, on about one stream in
+       ten of its payloads. The coarse comparison still lost all three times
+       at the second path, because with the energy offset the early window
+       led there by only 1/7 of a metric step a sample, and the window ended
+       up to 14 samples late at ``TIMING_LOCK`` and 11 late a hundred
+       symbols on. With a second path of 1.57 at 30.6 samples about half of
+       the streams locked late or not at all.
+     - high
+     - The acquisition steps from guard 1/16 up lower the center window by a
+       share of its energy that follows its correlation ratio, in place of
+       the energy offset, so the early window wins between the paths and
+       loses before the first path in the mean for every second path under
+       5/3 of the first's power. Outside the search the center window needs
+       1/4 of its energy there (specification, Window placement).
+     - bench test ``window_echo_strong``; front-end window runs
+       (``runs/window-runs.rst``); bench test ``window_echo_far`` fails
+       (README)

@@ -358,18 +358,21 @@ move of one sample either way costs more of the window metric than the bias
 towards the early window gives (specification, Window placement). The metric
 scatters from symbol to symbol, so the window ends one sample early in many
 symbols, at times for tens of symbols in a row, and two or three samples early
-now and then. From guard 1/16 up, acquisition can also leave it up to G/4
-samples early, and tracking then takes it to the symbol end by about one
-sample in ten symbols. It
+now and then. From guard 1/16 up, acquisition can also leave it up to G/2
+samples early, most often at 1/16, and tracking then takes it to the symbol
+end by about one sample in ten symbols. It
 follows a sampling clock offset one sample at a time. The testbench shows timing tracking
 following a sampling clock offset of -125 to +120 ppm (cases ``sfo_minus``,
 ``sfo_plus``, ``tmcc_move`` and ``tmcc_notch``), and no wider offset, and no
 Doppler spread, is promised. With a second path inside the guard, the window
 stays at the first path while the second has less than 5/3 of its power. From
 ``TIMING_LOCK`` on it then ends at most G samples before and at most 2 samples
-after the first path's last sample, and usually with that sample. A stronger
-second path draws the window toward itself in tracking, so the window can end
-inside the next guard.
+after the first path's last sample, and usually with that sample. With a
+second path near the end of the guard and near 5/3 of the first's power, the
+window can end up to about G/2 samples early for hundreds of symbols, and the
+search can start again several times before ``TIMING_LOCK`` is set. A
+stronger second path draws the window toward itself in tracking, so the
+window can end inside the next guard.
 A burst starts when the window's last sample is written to the FFT buffer, one
 ``adc_clk`` period plus about 21 ``clk`` cycles after the ``adc_clk`` edge that
 took it, and ends when the symbol three earlier has

@@ -214,8 +214,8 @@ Window placement
   from the first path to the second, so the largest block can lie up to G
   samples late. The coarse step compares the window with an early window G/4
   before it and moves it early by G/4 when the early window wins, at most
-  five times. Near a second path of the first's power the early window's
-  lead is small against the scatter of the sums, so a lost comparison is
+  five times. Near a second path of 5/3 of the first's power the early
+  window's lead is small against the scatter of the sums, so a lost comparison is
   taken again on each of the next two symbols alone, and the coarse steps
   end when the early window loses all three. A move after which two symbols
   in a row lack the guard correlation has passed the first path, and is
@@ -236,11 +236,16 @@ Window placement
   a block without correlation can have the largest metric. A search block
   therefore wins only when it shows the correlation, and a search that has
   found none after two periods goes on one period at a time until one has.
-  After the search, the center window needs 3/8. A window at the first path
-  shows the correlation of the first path over all G samples and of the
-  second over fewer, down to none for a second path at the end of the guard,
-  so it shows at least P1 / (P1 + P2) of its energy, which is above 3/8 while
-  P2 is below 5/3 P1. Before ``timing_lock`` is set, a decision counts toward
+  After the search, the center window needs 3/8 at guard 1/32 and 1/4 from
+  guard 1/16 up. A window at the first path shows the correlation of the
+  first path over all G samples and of the second over fewer, down to none
+  for a second path at the end of the guard, so it shows at least
+  P1 / (P1 + P2) of its energy, which is above 3/8 while P2 is below 5/3 P1.
+  From guard 1/16 up the acquisition steps can leave the window a few
+  samples before such a first path, where it shows less, and a threshold of
+  3/8 would start the search again there. Noise alone passes 1/4 in about
+  one symbol in seven at guard 1/16, so the four decisions that the lock
+  needs seldom pass on noise. Before ``timing_lock`` is set, a decision counts toward
   it only when the center window shows the correlation, and three decisions
   in a row without it start the search again after a fill period. After
   ``timing_lock`` is set the correlation is no longer checked. The
@@ -270,16 +275,42 @@ Window placement
   one path the scatter makes the window end one sample early in many symbols,
   at times for tens of symbols in a row, and two or three now and then.
 
-  The coarse and halving steps from guard 1/16 up take the tracking offset,
-  3/8 of a step, for each sample of spacing. Between the two paths the early
-  window then leads by (11 P1 - 5 P2)/4 for each sample of spacing, so in the
-  mean acquisition leaves the second path while P2 is below 11/5 P1. Before
-  the first path, with a second path near the end of the guard, the early
-  window loses 2 P1 of each sample and gains 3(P1 + P2)/4, so it trails while
-  P2 is below 5/3 P1 and the window does not pass the first path. On one
-  path the early window trails the center by 5/8 of the metric step of each
-  sample, yet a single-symbol comparison is won now and then, and the window
-  then starts tracking up to G/4 early.
+  The coarse and halving steps from guard 1/16 up take no energy offset.
+  They lower the center window's metric instead, by s/G times a share of its
+  energy E for a spacing of s samples. The share follows the center window's
+  correlation ratio c = C/E, with C the magnitude of its correlation, and is
+  p(c) E with p(c) the smaller of 3c/4 + 1/16 and 19/8 - 2c. E/G is the
+  metric step of one sample, so the early window wins when the metric falls
+  by less than p(c) of a step for each sample of spacing. With a second path
+  at a delay inside the guard, the window meets three slopes:
+
+  - between the paths the metric rises toward the second path by
+    (P2 - P1)/(P1 + P2) of a step a sample, which is at most 1/4 while P2 is
+    below 5/3 P1, and c is at least P1/(P1 + P2), at least 3/8;
+  - before the first path, where the copies of both paths leave the window,
+    it falls by a whole step a sample;
+  - before the first path and before the second path's copy has entered the
+    window, which a second path near the end of the guard gives, it falls by
+    P1/(P1 + P2) of a step a sample, and c is at most P1/(P1 + P2).
+
+  p(c) is above 1/4 and below c for every c from 3/8 to 1, below 3/8 under
+  3/8, and below a whole step everywhere. In the mean the early window
+  therefore wins between the paths and loses before the first path, for
+  every second path under 5/3 of the first's power, at every delay inside
+  the guard and whatever the second path's power does to the share. The
+  margins are smallest near the 5/3 limit with the second path at the end
+  of the guard, about 3/32 of a step a sample between the paths and 1/32
+  before the first path. An energy offset cannot give both, because the
+  slope between the paths and the slope before the first path then differ
+  by only (2 P1 - P2)/(P1 + P2) of a step, 1/8 at the 5/3 limit.
+
+  On one path c is 1 at the symbol end, where p(c) is 3/8 as for the
+  tracking offset, and falls as the window moves early, so p(c) is 5/8 at
+  G/4 before the symbol end. The early window trails by 5/8 of a step a
+  sample at the symbol end and by 3/8 at G/4 before it. A single-symbol
+  comparison is won now and then, most often at guard 1/16, where a coarse
+  step spans only 8 samples, and the window then starts tracking up to G/2
+  early.
 
 FFT output
   ``fft_out_valid``, ``fft_out_bin[8:0]``, ``fft_out_re[15:0]``,

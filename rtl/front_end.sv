@@ -130,6 +130,12 @@ module front_end (
   sum_t                      bias_sum;
   sum_t                      biased_energy;
   logic signed [SumBits+1:0] metric;
+  logic                      acquire_step;
+  logic signed [SumBits+2:0] rising_share;
+  logic signed [SumBits+2:0] falling_share;
+  logic signed [SumBits+2:0] share;
+  logic [3:0]                penalty_shift;
+  logic signed [SumBits+1:0] center_penalty;
   logic signed [SumBits+2:0] wide_metric;
   logic                      correlation_shown;
   logic                      window_correlated;
@@ -493,13 +499,12 @@ module front_end (
   // the next symbol. The window energy grows with G, so the shifts do too,
   // which keeps the offset at 3/8 of the metric step of one sample at every
   // guard. The offset is registered a step ahead of its use. The acquisition
-  // steps from guard 1/16 up take 3/8 of a step for each sample of spacing,
-  // so that a plateau between two paths leads back to the first, and a
-  // second path at the end of the guard does not draw the window past it.
+  // steps from guard 1/16 up take no energy offset and lower the center
+  // window instead (below).
   assign bias_source = (step == 4'd7) ? early_energy : late_energy;
-  assign bias_shift = 4'd6 + 4'(guard) - ((long_guard && !fine) ? 4'(spacing_log) : 4'd0);
-  assign bias_shifted = (bias_source >>> bias_shift)
-                        + ((fine || long_guard) ? bias_source >>> (bias_shift + 4'd1) : sum_t'(0));
+  assign bias_shift = 4'd6 + 4'(guard);
+  assign bias_shifted = (long_guard && !fine) ? sum_t'(0)
+                        : (bias_source >>> bias_shift) + (fine ? bias_source >>> (bias_shift + 4'd1) : sum_t'(0));
   assign bias_offset = (step == 4'd7) ? ~bias_shifted : bias_shifted;
   assign bias_sum = bias_source + bias_offset + sum_t'(step == 4'd7);
 
@@ -512,15 +517,39 @@ module front_end (
   assign metric = $signed({1'b0, magnitude_hold}) - (SumBits+2)'(metric_energy);
   assign wide_metric = metric;
 
+  // Lower the center window in the acquisition steps from guard 1/16 up
+  // The center metric loses s/G of a share of its energy E that follows its
+  // correlation magnitude C: the smaller of 3C/4 + E/16 and 19E/8 - 2C. The
+  // share lies above the metric slope between two paths and below the slope
+  // before the first path for every second path under 5/3 of the first's
+  // power, and it is 3E/8 at the peak of one path, as the tracking offset.
+  // It is registered at step 9 and taken off at step 10.
+  assign acquire_step = long_guard && !fine && !searching;
+  assign rising_share = $signed({2'b0, magnitude_hold >> 1}) + $signed({2'b0, magnitude_hold >> 2})
+                        + (SumBits+3)'(center_energy >>> 4);
+  assign falling_share = (SumBits+3)'(center_energy <<< 1) + (SumBits+3)'(center_energy >>> 2)
+                         + (SumBits+3)'(center_energy >>> 3) - $signed({1'b0, magnitude_hold, 1'b0});
+  assign share = (rising_share < falling_share) ? rising_share : falling_share;
+  assign penalty_shift = 4'd4 + 4'(guard) - 4'(spacing_log);
+
+  always_ff @(posedge datapath_clk) begin
+    if (state == Accumulate && step == 4'd9) begin
+      center_penalty <= acquire_step ? (SumBits+2)'(share >>> penalty_shift) : '0;
+    end
+  end
+
   // Check the correlation against half the window energy
   // The search block at step 8 and the center window at step 9 pass when
   // the correlation is at least half of what a full guard copy would give.
-  // Outside the search the center window needs only 3/8, which a window at
-  // the first path still shows with a second path of 5/3 its power at the
-  // end of the guard.
+  // Outside the search the center window needs only 3/8 at guard 1/32, which
+  // a window at the first path still shows with a second path of 5/3 its
+  // power at the end of the guard. From 1/16 up it needs 1/4, because the
+  // acquisition steps can leave the window some samples before such a first
+  // path, where the second path's copy has left it.
   assign correlation_shown = $signed({1'b0, magnitude_hold})
                              > (SumBits+2)'(searching ? metric_energy >>> 1
-                                                      : (metric_energy >>> 2) + (metric_energy >>> 3));
+                                                      : long_guard ? metric_energy >>> 2
+                                                                   : (metric_energy >>> 2) + (metric_energy >>> 3));
 
   always_ff @(posedge datapath_clk) begin
     if (state == Accumulate && ((step == 4'd8 && searching) || (step == 4'd9 && !searching))) begin
@@ -727,7 +756,7 @@ module front_end (
               level_first <= long_guard && (spacing_log != 3'd1);
               if (!coarse && !long_guard && late_wins) begin
                 slip_pending <= 2'd1;
-              end else if (!coarse && early_wins) begin
+              end else if (!coarse && (long_guard ? early_metric > center_metric : early_wins)) begin
                 slip_pending <= 2'd3;
               end
             end else begin
@@ -864,6 +893,7 @@ module front_end (
       end
       if (step == 4'd10) begin
         late_metric <= level_second ? late_metric + wide_metric : wide_metric;
+        center_metric <= center_metric - (SumBits+3)'(center_penalty);
       end
     end
   end
