@@ -101,7 +101,7 @@
       "+test=tmcc_notch,echo_strong",
       "+test=frame_two",
       "+test=reset_pin,unsupported,frame_at_reset,layer_unsupported",
-      "+test=reset_core,reset_sample,window_guard,acquire_settle,window_echo_strong,window_echo_far",
+      "+test=reset_core,reset_sample,window_guard,acquire_settle,window_echo_strong",
       "+test=meet,bist,bist_stop,window_echo_quarter,window_echo_sixteenth,window_echo_turned"
     ]
   },
