@@ -35,6 +35,11 @@ def parse():
     parser.add_argument("--ratio-high", type=float, default=1.55)
     parser.add_argument("--vary-data", action="store_true",
                         help="draw the layer and the stream start of each random channel")
+    parser.add_argument("--channel", help="play streams of one channel, GUARD,RATIO,DELAY,PHASE, in place of the plan")
+    parser.add_argument("--layer", default="QPSK,2/3", help="layer of the --channel streams")
+    parser.add_argument("--streams", type=int, default=48, help="--channel streams, each with its own payload seed")
+    parser.add_argument("--first-seed", type=int, default=1, help="payload seed of the first --channel stream")
+    parser.add_argument("--frame-start", type=int, default=26, help="symbols before the frame start")
     return parser.parse_args()
 
 
@@ -58,10 +63,10 @@ def build(args):
 
 # Write the samples of one channel: the first path, and a second of power ratio at delay
 def write_case(path, guard, ratio, delay, phase, symbols, layer=("QPSK", "1/2"),
-               first_frame_symbol=run_model.FIRST_FRAME_SYMBOL):
+               first_frame_symbol=run_model.FIRST_FRAME_SYMBOL, payload_seed=0):
     layer = transmitter.Layer(layer[0], layer[1], 0)
     first = first_frame_symbol - tables.SYMBOLS_PER_FRAME
-    sender = transmitter.Transmitter(layer, first, symbols)
+    sender = transmitter.Transmitter(layer, first, symbols, payload_seed=payload_seed)
     taps = [(0, 1.0)]
     if ratio > 0:
         taps.append((delay, np.sqrt(ratio) * np.exp(1j * phase)))
@@ -102,6 +107,15 @@ def main():
             ("echo_sixteenth", "1/16", 1.19, 23.5, 0.0), ("echo_turned", "1/16", 1.19, 23.5, 4.40),
             ("echo_far_quarter", "1/4", 1.6, 100.2, 0.0, 400)]
     plan += [(f"one_path_{name.replace('/', '_')}", name, 0.0, 0.0, 0.0) for name in GUARDS]
+
+    # Play streams of one channel instead, each with its own payload
+    if args.channel:
+        guard, ratio, delay, phase = args.channel.split(",")
+        layer = tuple(args.layer.split(","))
+        plan = [(f"stream_{seed}", guard, float(ratio), float(delay), float(phase), args.symbols, layer,
+                 tables.SYMBOLS_PER_FRAME - args.frame_start, seed)
+                for seed in range(args.first_seed, args.first_seed + args.streams)]
+        args.runs = 0
     draw = random.Random(args.seed)
     layers = [("QPSK", "1/2"), ("QPSK", "7/8"), ("16QAM", "1/2"), ("16QAM", "3/4"), ("16QAM", "7/8")]
     for number in range(args.runs):
