@@ -1098,3 +1098,17 @@ until mapping (``fft_twiddle_rom``)       register comparison needs
 ========================================  ==========================================================
 
 The RTL is frozen again after this batch.
+
+One more change followed, the row F11:
+
+========================================  ==========================================================
+change                                    reason
+========================================  ==========================================================
+Center window lowered by a share of its   a second path near 5/3 of the first's power left the
+energy that follows its correlation in    window up to 14 samples late at ``TIMING_LOCK`` on about
+the acquisition steps from guard 1/16     one stream in ten (F11)
+up, 1/4 correlation threshold there
+(``front_end``)
+========================================  ==========================================================
+
+Synthesis then gives 87,200 cells (flow run ``r21``).

@@ -42,12 +42,45 @@ RTL                               command                                 cases 
                                   --vary-data``                                        +9 to +19, one without ``TIMING_LOCK``
 ``12e5c6a``                       the same                                208 of 209   ``random_57``: guard 1/16, 1.57 at 30.6
                                                                                        samples, no ``TIMING_LOCK`` in 130 symbols
+``eab7c82`` (row F11)             ``make window-runs``                    69 of 69
+``eab7c82``                       the varied run of 209 above             209 of 209
 ================================  ======================================  ===========  ==============================================
 
 The first row is the run that shows the check failing on the RTL that it was
 written against. ``echo_turned`` passes on f6bab7f: with the data of these
 runs the coarse steps of that RTL reach the first path, and the bench case
 ``window_echo_turned`` gives the stream on which they stop early.
+
+Streams of one channel
+----------------------
+
+With ``--channel``, the runs play streams of one channel, each with its own
+payload seed (1 to 200 here), 130 symbols from 26 symbols before a frame
+start. The two channels are those of the bench tests ``window_echo_strong``
+and ``window_echo_far``, guard 1/16: a second path of 1.61 times the first's
+power at 15.9 samples and 1.52 rad, with QPSK 2/3, and one of 1.57 at 30.6
+samples and 0.92 rad, with 16QAM 1/2. The 498b9aa rows use ``--rtl`` at a
+copy of that commit's RTL.
+
+=============  ================  =================================================================
+RTL            streams passing   misses
+=============  ================  =================================================================
+``498b9aa``    183 of 200        1.61 at 15.9: 17 late, at most +3 to +14
+``eab7c82``    200 of 200        1.61 at 15.9
+``498b9aa``    111 of 200        1.57 at 30.6: 62 late, by up to 25 samples, 27 without
+                                 ``TIMING_LOCK`` in 130 symbols
+``eab7c82``    189 of 200        1.57 at 30.6: 2 late (at most +4 and +10), 9 without
+                                 ``TIMING_LOCK`` in 130 symbols
+=============  ================  =================================================================
+
+On eab7c82 the passing streams of the second channel lock with the window 0
+to 21 samples before the first path, most often 9 to 13. The second path's
+copy has then left the window, so the center window shows little more than
+the 1/4 of its energy that the correlation check needs, and in the 9 streams
+without ``TIMING_LOCK`` the search starts again and again. Tracking brings
+such a window back only slowly, because before the first path there the
+late window gains P1/(P1 + P2) of a step a sample against the tracking
+offset of 3/8, which at 1.57 leaves about 1/70 of a step.
 
 Noted and left
 --------------
@@ -68,6 +101,11 @@ Noted and left
   about G minus its delay of them is free of the second path's previous
   symbol, so an early window there costs decoding margin. Decoding of such a
   channel was not run.
+- On eab7c82 ``one_path_1_16`` locks with the window 16 samples early, two
+  coarse steps that the early window won by chance, since a single path at
+  G/4 before its end leaves the early window behind by only 3/8 of a step a
+  sample. At 1/8 and 1/4 the single paths of ``make window-runs`` lock at
+  the symbol end, and the bench test ``window_guard`` passes.
 - These runs have no noise and no clock offset. The bench tests
   ``sfo_plus``, ``sfo_minus``, ``tmcc_move`` and ``tmcc_notch`` cover the
   clock offset at guard 1/32 only.
