@@ -371,8 +371,9 @@ Open, and released with these misses:
     `TIMING_LOCK` in 130 symbols (on 498b9aa: 62 late, by up to 25 samples, and 27 without it). The channel of `window_echo_strong` passes
     200 of 200 (183 on 498b9aa).
   - The bench test `window_echo_far` fails on the RTL with row F11: `TIMING_LOCK` is not set within the
-    30 symbols that it allows, because the window ends about 12 samples before the first path, where the
-    center window shows the correlation only in some symbols and the search starts again. It stays in
+    30 symbols that it allows. In the front-end bench on the same samples the window ends about 12 samples
+    before the first path, where the center window shows the correlation only in some symbols, and the
+    search starts again. It stays in
     `tb/minke_tb.sv` as written and is not one of the bench runs (`+test=window_echo_far` runs it).
   - With a second path near the end of the guard and near 5/3 of the first's power, the window locks up
     to about G/2 early (9 to 13 samples in most streams of that channel) and tracking brings it back only
