@@ -45,15 +45,13 @@ foreach inst [$block getInsts] {
 }
 
 # Standard-cell inputs that need a diode beside the cell
-# The router's check passes these gates, but the strict copy of the kit's
-# antenna deck (own-antenna) finds the cumulative ratio just over 200 on
-# them: 200.4 at place17319/A from Metal2 up and 200.6 at the clock buffer's
-# input from Metal4 up, on the GDS of r19. A diode in the next site, joined
-# on Metal1 or Metal2, takes both well under the limit.
-set gate_diode_pins {
-  place17319 A
-  clkbuf_leaf_32_u_core.u_tdi.pipe_clk A
-}
+# The router's check passes such gates, but the strict copy of the kit's
+# antenna deck (own-antenna) can find the cumulative ratio just over 200 on
+# them. A diode in the next site, joined on Metal1 or Metal2, takes them well
+# under the limit. The list names instances of one layout, so it is filled
+# from own-antenna on that layout's GDS; it is empty until own-antenna has
+# run on the current one.
+set gate_diode_pins {}
 
 # Record where every cell stands
 foreach inst [$block getInsts] {

@@ -268,6 +268,10 @@ The chip before it, of commit 12e5c6a with the rows F1 to F10, is flow run
 `r20` (`runs/r20.rst`). `r20` is `r19` (`runs/r19.rst`) with the stage
 `eco_antenna` run again, which puts a diode beside the two cell inputs that
 `own-antenna` marked on `r19`. No release sign-off run was made on `r20`.
+Those two diodes name instances of that layout only. The stage carries them
+at commits 8e96e22 to 498b9aa, where `make route gds views` rebuilds `r20`.
+With row F11 the list is empty, and `r21` takes the gate diodes that
+`own-antenna` finds on its own GDS.
 
 On `r19`, the release run `r19_release` (`runs/r19/r19_release.txt`) read
 SIGNOFF FAIL: 28 checks passed, DRC and LVS among them, and two failed.
