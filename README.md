@@ -9,14 +9,16 @@ core clock of 89.4 MHz (11.186 ns), 14 single- and two-port SRAM macros and a
 ring of 69 pads. An SPI slave gives access to the registers, and a scan and
 memory BIST mode serve production test.
 
-![Routed chip](runs/r19/route.png)
+![Routed chip](runs/r21/route.png)
 
-The picture shows the routed chip of flow run `r19`, the RTL of commit 12e5c6a, which `r20` repeats with two more diodes: the five
-time deinterleaver macros along the north and south edges, the FFT, carrier
-store and estimator macros in the two inner rows, the logic between them,
-and the fuse keep-out in the south-west corner. Release 1.1's chip (`r14`) is
-pictured in `runs/r13/route-r14.png`, and release 1.0's (`route-8`) in
-`runs/route.png`.
+The picture shows the routed chip of flow run `r21`, the RTL on main with
+row F11, after its last routing stage: the five time deinterleaver macros
+along the north and south edges, the FFT, carrier store and estimator macros
+in the two inner rows, the logic between them, and the fuse keep-out in the
+south-west corner. `r21` had not been streamed out or signed off when this
+was written. The chip of `r19` and `r20` (commit 12e5c6a) is pictured in
+`runs/r19/route.png`, release 1.1's chip (`r14`) in
+`runs/r13/route-r14.png`, and release 1.0's (`route-8`) in `runs/route.png`.
 
 ## Documents
 
@@ -136,8 +138,8 @@ of CI. `signoff/pending` lists what stays open.
 
 The RTL on main carries the rows F1 to F11 of the design review. Row F11
 (commit eab7c82) changes the front end after the last layout, so no finished
-chip carries it yet. Its flow run `r21` had not finished when this was
-written (`runs/README.md`), and no sign-off run has been made on it. The
+chip carries it yet. Its flow run `r21` had reached the stream-out when
+this was written (`runs/r21.rst`), and no sign-off run has been made on it. The
 last finished chip is flow run `r20` of commit 12e5c6a, with the rows F1 to
 F10: `r19` with two more antenna diodes (`runs/r20.rst`). The release
 sign-off run has not been made on it either. The last signed-off chip is
@@ -257,10 +259,18 @@ The candidate for release 1.2 of `minke_chip` is the RTL of commit eab7c82,
 which carries the rows F1 to F11 of the design review. Row F11 mends the
 window acquisition with a second path near 5/3 of the first's power
 (specification, Window placement). Its layout, flow run `r21` (`make route
-gds views`, 8 threads), runs every stage again from synthesis and had not
-finished when this was written. Synthesis gives 87,200 cells (`r19`:
-86,142), and placement a WNS of +0.37 ns with
-ideal clocks (`r19`: +0.373 ns). No release sign-off run has been made on a
+gds views`, 8 threads), runs every stage again from synthesis and had
+reached the stream-out when this was written (`runs/r21.rst`). Synthesis
+gives 87,200 cells (`r19`: 86,142), and placement a WNS of +0.37 ns with
+ideal clocks (`r19`: +0.373 ns). After the last routing stage the chip has
+0 router violations and 0 antenna nets by the router's check, setup WNS
++0.417 ns in `func` and +0.313 ns in the test modes at the slow corner
+after the electrical ECO, and hold +0.078 ns in every mode at the fast
+corner, all by the flow's own timing. On that database and its netlist
+`own-clock-skew` (R8, 0.722 to 0.871 ns), `own-utilization` (53.43%),
+`own-scan-shift` (10,231 flip-flops in the eight chains) and
+`own-four-state` (105,222 cycles) pass, each with its bad-input cases
+failing as they should. No release sign-off run has been made on a
 chip with row F11, so release 1.1 (`r14_release`) remains the signed-off
 chip. `signoff/pending` lists the miss (`release_1_2`).
 
@@ -338,8 +348,9 @@ Closed:
 
 Open, and released with these misses:
 
-- Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is not laid out yet: flow
-  run `r21` had not finished when this was written. The last finished chip, `r20` of 12e5c6a (rows F1 to
+- Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is not fully laid out:
+  flow run `r21` had reached the stream-out when this was written, and no sign-off run has been made on it.
+  `runs/signoff.csv` must be renewed with `--record` on it, since synthesis and the exceptions figures move. The last finished chip, `r20` of 12e5c6a (rows F1 to
   F10), has not had its release sign-off run either (`runs/r20.rst`, `signoff/pending`). The release run on `r19` failed the rtl
   check, which passed alone on the same netlist, and the record check on one figure that row F10 moves;
   `own-antenna` marked two gates of `r19` at 200.4 and 200.6 against 200 (`runs/r19/r19_release.txt`).
