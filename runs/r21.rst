@@ -40,7 +40,9 @@ hold ECO (982 s)           331 cells; hold +0.078 ns in every mode at the
                            run again (805 s): 318 macro-pin diodes at most
                            37.6 um from their pins, 0 router violations
                            and 0 antenna nets after its route
-stream-out                 running when this was written
+stream-out (1,390 s)       the kit's density rules pass (Metal2 38.71%,
+                           Metal3 46.52%, Metal4 49.61%)
+views                      running when this was written
 =========================  ===============================================
 
 .. image:: r21/route.png

@@ -15,8 +15,7 @@ The picture shows the routed chip of flow run `r21`, the RTL on main with
 row F11, after its last routing stage: the five time deinterleaver macros
 along the north and south edges, the FFT, carrier store and estimator macros
 in the two inner rows, the logic between them, and the fuse keep-out in the
-south-west corner. `r21` had not been streamed out or signed off when this
-was written. The chip of `r19` and `r20` (commit 12e5c6a) is pictured in
+south-west corner. `r21` had not been signed off when this was written. The chip of `r19` and `r20` (commit 12e5c6a) is pictured in
 `runs/r19/route.png`, release 1.1's chip (`r14`) in
 `runs/r13/route-r14.png`, and release 1.0's (`route-8`) in `runs/route.png`.
 
@@ -138,7 +137,7 @@ of CI. `signoff/pending` lists what stays open.
 
 The RTL on main carries the rows F1 to F11 of the design review. Row F11
 (commit eab7c82) changes the front end after the last layout, so no finished
-chip carries it yet. Its flow run `r21` had reached the stream-out when
+chip carries it yet. Its flow run `r21` had passed the stream-out when
 this was written (`runs/r21.rst`), and no sign-off run has been made on it. The
 last finished chip is flow run `r20` of commit 12e5c6a, with the rows F1 to
 F10: `r19` with two more antenna diodes (`runs/r20.rst`). The release
@@ -260,7 +259,8 @@ which carries the rows F1 to F11 of the design review. Row F11 mends the
 window acquisition with a second path near 5/3 of the first's power
 (specification, Window placement). Its layout, flow run `r21` (`make route
 gds views`, 8 threads), runs every stage again from synthesis and had
-reached the stream-out when this was written (`runs/r21.rst`). Synthesis
+passed the stream-out, with the kit's density rules met, and started the
+views when this was written (`runs/r21.rst`). Synthesis
 gives 87,200 cells (`r19`: 86,142), and placement a WNS of +0.37 ns with
 ideal clocks (`r19`: +0.373 ns). After the last routing stage the chip has
 0 router violations and 0 antenna nets by the router's check, setup WNS
@@ -349,7 +349,7 @@ Closed:
 Open, and released with these misses:
 
 - Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is not fully laid out:
-  flow run `r21` had reached the stream-out when this was written, and no sign-off run has been made on it.
+  flow run `r21` had passed the stream-out when this was written, and no sign-off run has been made on it.
   `runs/signoff.csv` must be renewed with `--record` on it, since synthesis and the exceptions figures move. The last finished chip, `r20` of 12e5c6a (rows F1 to
   F10), has not had its release sign-off run either (`runs/r20.rst`, `signoff/pending`). The release run on `r19` failed the rtl
   check, which passed alone on the same netlist, and the record check on one figure that row F10 moves;
