@@ -42,7 +42,8 @@ hold ECO (982 s)           331 cells; hold +0.078 ns in every mode at the
                            and 0 antenna nets after its route
 stream-out (1,390 s)       the kit's density rules pass (Metal2 38.71%,
                            Metal3 46.52%, Metal4 49.61%)
-views                      running when this was written
+views                      GDS, LEF, Liberty and SPEF at three corners,
+                           netlist and four SDCs
 =========================  ===============================================
 
 .. image:: r21/route.png
@@ -71,6 +72,9 @@ own-scan-shift own-four-state"`` on the database and netlist after
 - ``own-four-state`` passes: 105,222 cycles with every output known, and its
   bad-input case fails.
 
-Not run on ``r21``: ``own-antenna``, ``own-bist-gatesim``, ``pad-table``,
-``views-check``, ``own-current-density`` and every check of the sign-off
-command.
+After ``make views``, ``views-check`` and ``pad-table`` pass (every view
+read back against the netlist; 69 pads on their sides), each with its
+bad-input cases failing.
+
+Not run on ``r21``: ``own-antenna``, ``own-bist-gatesim``,
+``own-current-density`` and every check of the sign-off command.

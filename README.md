@@ -137,8 +137,8 @@ of CI. `signoff/pending` lists what stays open.
 
 The RTL on main carries the rows F1 to F11 of the design review. Row F11
 (commit eab7c82) changes the front end after the last layout, so no finished
-chip carries it yet. Its flow run `r21` had passed the stream-out when
-this was written (`runs/r21.rst`), and no sign-off run has been made on it. The
+chip carries it yet. Its flow run `r21` is built to the
+views (`runs/r21.rst`), and no sign-off run has been made on it. The
 last finished chip is flow run `r20` of commit 12e5c6a, with the rows F1 to
 F10: `r19` with two more antenna diodes (`runs/r20.rst`). The release
 sign-off run has not been made on it either. The last signed-off chip is
@@ -258,9 +258,9 @@ The candidate for release 1.2 of `minke_chip` is the RTL of commit eab7c82,
 which carries the rows F1 to F11 of the design review. Row F11 mends the
 window acquisition with a second path near 5/3 of the first's power
 (specification, Window placement). Its layout, flow run `r21` (`make route
-gds views`, 8 threads), runs every stage again from synthesis and had
-passed the stream-out, with the kit's density rules met, and started the
-views when this was written (`runs/r21.rst`). Synthesis
+gds views`, 8 threads), ran every stage again from synthesis to the
+stream-out, with the kit's density rules met, and the views
+(`runs/r21.rst`). Synthesis
 gives 87,200 cells (`r19`: 86,142), and placement a WNS of +0.37 ns with
 ideal clocks (`r19`: +0.373 ns). After the last routing stage the chip has
 0 router violations and 0 antenna nets by the router's check, setup WNS
@@ -269,8 +269,10 @@ after the electrical ECO, and hold +0.078 ns in every mode at the fast
 corner, all by the flow's own timing. On that database and its netlist
 `own-clock-skew` (R8, 0.722 to 0.871 ns), `own-utilization` (53.43%),
 `own-scan-shift` (10,231 flip-flops in the eight chains) and
-`own-four-state` (105,222 cycles) pass, each with its bad-input cases
-failing as they should. No release sign-off run has been made on a
+`own-four-state` (105,222 cycles) pass, and after the views `views-check`
+and `pad-table` pass, each with its bad-input cases failing as they should.
+`own-antenna`, `own-bist-gatesim` and `own-current-density` have not run on
+`r21`. No release sign-off run has been made on a
 chip with row F11, so release 1.1 (`r14_release`) remains the signed-off
 chip. `signoff/pending` lists the miss (`release_1_2`).
 
@@ -349,7 +351,7 @@ Closed:
 Open, and released with these misses:
 
 - Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is not fully laid out:
-  flow run `r21` had passed the stream-out when this was written, and no sign-off run has been made on it.
+  flow run `r21` is built to the views, and no sign-off run has been made on it.
   `runs/signoff.csv` must be renewed with `--record` on it, since synthesis and the exceptions figures move. The last finished chip, `r20` of 12e5c6a (rows F1 to
   F10), has not had its release sign-off run either (`runs/r20.rst`, `signoff/pending`). The release run on `r19` failed the rtl
   check, which passed alone on the same netlist, and the record check on one figure that row F10 moves;

@@ -38,7 +38,7 @@ the run. Runs use 8 OpenROAD threads.
 | `r18` | `r17` with `eco_antenna` of e18f13a: the Viterbi macro's clock trim cell a buffer, diodes at nine `ce_ram0` pins and one buffer input, `make route gds views` in the same build folder | 85,516 | | 0 | 0 router violations and 0 antenna nets after the stage; R8 met (32 of 32, 0.728 to 0.892 ns); release sign-off run `r18_release` passes (30 checks, record 21 of 21, 24.67 mW, mutants 26 of 30 with the bench test `neighbours`); every own script passes but `own-antenna`, one `ce_ram0` gate at 205.7; not signed off; see `runs/r17.rst` |
 | `r19` | rows F1 to F10 (12e5c6a), `eco_antenna` with a diode at every macro address input, macro clock delay steps as measured on `r17`, `make route gds views`, 8 threads | 86,142 | +0.373 ns placed, +0.245 ns after the tree, +0.076 ns at global route | 0 | no overflow at global route; 0 router violations in 3,754 s; setup +0.290 ns in `func` after the electrical ECO; hold +0.075 ns in every mode at the fast corner; 318 diodes, 0 antenna nets, no via pair to move; R8 met (0.727 to 0.856 ns); release run `r19_release` fails rtl (passes alone, `r19_rtl`) and record (`excepted_endpoints`, renewed by `rec20`); `own-antenna` marks two gates at 200.4 and 200.6; see `runs/r19.rst` and `runs/r19/r19_release.txt` |
 | `r20` | `r19` with `eco_antenna` run again: diodes beside `place17319/A` and the clock leaf buffer `clkbuf_leaf_32_u_core.u_tdi.pipe_clk/A`, moved cells' clock nets routed again | 86,142 | as `r19` | 0 | 0 router violations, 0 antenna nets; R8 met (0.727 to 0.856 ns); `own-antenna` passes with no marker; run `r20_partial` (`--only`, no bench, coverage, mutants or gatesim) passed 23 of 24 checks with DRC unfinished; no release run yet; see `runs/r20.rst` |
-| `r21` | row F11 (eab7c82), `make route gds views`, 8 threads, flow scripts of `r20` | 87,200 | +0.372 ns placed, +0.155 ns after the tree, +0.060 ns at global route | 0 | no overflow at global route; 0 router violations in 2,829 s; setup +0.417 ns in `func` after the electrical ECO; hold +0.078 ns in every mode at the fast corner; `eco_antenna` stopped once on `r20`'s gate list (3342910 empties it), then 318 diodes and 0 antenna nets; R8 met (0.722 to 0.871 ns); stream-out passes the kit's density rules; views unfinished when recorded; no sign-off run; see `runs/r21.rst` |
+| `r21` | row F11 (eab7c82), `make route gds views`, 8 threads, flow scripts of `r20` | 87,200 | +0.372 ns placed, +0.155 ns after the tree, +0.060 ns at global route | 0 | no overflow at global route; 0 router violations in 2,829 s; setup +0.417 ns in `func` after the electrical ECO; hold +0.078 ns in every mode at the fast corner; `eco_antenna` stopped once on `r20`'s gate list (3342910 empties it), then 318 diodes and 0 antenna nets; R8 met (0.722 to 0.871 ns); stream-out passes the kit's density rules; views written, `views-check` and `pad-table` pass; no sign-off run; see `runs/r21.rst` |
 
 ## place-1: scan data pins in the functional modes
 
