@@ -136,10 +136,9 @@ of CI. `signoff/pending` lists what stays open.
 ## Targets and results
 
 The RTL on main carries the rows F1 to F11 of the design review. Row F11
-(commit eab7c82) changes the front end after the last layout, so no finished
-chip carries it yet. Its flow run `r21` is built to the
-views (`runs/r21.rst`), and no sign-off run has been made on it. The
-last finished chip is flow run `r20` of commit 12e5c6a, with the rows F1 to
+(commit eab7c82) changes the front end, and its flow run `r21` is built to
+the views (`runs/r21.rst`), with no sign-off run made on it yet. The chip
+before it is flow run `r20` of commit 12e5c6a, with the rows F1 to
 F10: `r19` with two more antenna diodes (`runs/r20.rst`). The release
 sign-off run has not been made on it either. The last signed-off chip is
 release 1.1 (flow run `r14`, release run `r14_release`, commit aa4b352). The release run on `r19`,
@@ -350,9 +349,9 @@ Closed:
 
 Open, and released with these misses:
 
-- Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is not fully laid out:
+- Release 1.2 is not signed off. Its candidate, the RTL of eab7c82 with row F11, is laid out but not signed off:
   flow run `r21` is built to the views, and no sign-off run has been made on it.
-  `runs/signoff.csv` must be renewed with `--record` on it, since synthesis and the exceptions figures move. The last finished chip, `r20` of 12e5c6a (rows F1 to
+  `runs/signoff.csv` must be renewed with `--record` on it, since synthesis and the exceptions figures move. The chip before it, `r20` of 12e5c6a (rows F1 to
   F10), has not had its release sign-off run either (`runs/r20.rst`, `signoff/pending`). The release run on `r19` failed the rtl
   check, which passed alone on the same netlist, and the record check on one figure that row F10 moves;
   `own-antenna` marked two gates of `r19` at 200.4 and 200.6 against 200 (`runs/r19/r19_release.txt`).
